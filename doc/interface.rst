@@ -131,8 +131,8 @@ stat_select  stat_data
 ===========  ==============================================================
 0 to 9       pin p: [6:0] phase code, [13:8] level code 0, [19:14] level
              code 1, [25:20] level code 2, [31:26] level code 3
-10           [17:0] active configuration in CONFIG's layout (bits 17:0 of
-             the fields below, packed), [27:24] write-side fill
+10           [17:0] active configuration, packed as below, [27:24]
+             write-side fill
 11 to 15     zero
 ===========  ==============================================================
 

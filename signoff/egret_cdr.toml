@@ -1,0 +1,58 @@
+# =============================================================================
+# egret_cdr.toml
+# Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/egret_cdr.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+odb   = "build/top/final.odb"
+gds   = "build/top/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/egret_cdr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/egret_cdr_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "egret_lane"
+lef  = "build/lane/views/egret_lane.lef"
+gds  = "build/lane/final.gds"
+lib  = { slow = "build/lane/views/egret_lane_slow.lib", fast = "build/lane/views/egret_lane_fast.lib", typical = "build/lane/views/egret_lane_typical.lib" }
+
+# -----------------------------------------------------------------------------
+# Scan, stitched in the layout
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained after placement"
+
+# -----------------------------------------------------------------------------
+# Inputs that the block accepts and does not decode
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "every access type is served alike, so the protection type is not decoded"
