@@ -13,6 +13,7 @@
     "rtl/egret_histogram.sv",
     "rtl/egret_align.sv",
     "rtl/egret_read_port.sv",
+    "rtl/egret_core_registers.sv",
     "rtl/egret_apb.sv",
     "rtl/egret_cdr.sv"
   ],
@@ -131,6 +132,7 @@
   "bench": {
     "top": "egret_cdr_tb",
     "files": [
+      "tb/egret_phy_model.sv",
       "tb/egret_cdr_tb.sv"
     ],
     "inc": [
@@ -139,7 +141,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=range",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb_errors",
+      "+test=histogram",
+      "+test=drift",
+      "+test=review_age",
+      "+test=review_reset",
+      "+test=trace"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,12 +67,6 @@ module egret_apb
   localparam logic [1:0] STATE_CONFIG_WAIT = 2'd1;
   localparam logic [1:0] STATE_FAR         = 2'd2;
 
-  // CONFIG fields after reset: kp 3, ki 1, step 4, span 20
-  localparam logic [2:0] DEFAULT_PHASE_GAIN    = 3'd3;
-  localparam logic [2:0] DEFAULT_INTEGRAL_GAIN = 3'd1;
-  localparam logic [3:0] DEFAULT_LEVEL_STEP    = 4'd4;
-  localparam logic [5:0] DEFAULT_SPAN          = 6'd20;
-
   logic [1:0]  state;
 
   logic        core_in_reset;
@@ -305,10 +299,10 @@ module egret_apb
 
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      cfg_phase_gain    <= DEFAULT_PHASE_GAIN;
-      cfg_integral_gain <= DEFAULT_INTEGRAL_GAIN;
-      cfg_level_step    <= DEFAULT_LEVEL_STEP;
-      cfg_span          <= DEFAULT_SPAN;
+      cfg_phase_gain    <= PHASE_GAIN_RESET;
+      cfg_integral_gain <= INTEGRAL_GAIN_RESET;
+      cfg_level_step    <= LEVEL_STEP_RESET;
+      cfg_span          <= SPAN_RESET;
       cfg_phase_hold    <= 1'b0;
       cfg_level_hold    <= 1'b0;
     end

@@ -90,6 +90,8 @@ module egret_histogram (
   logic [1:0]  write_mask;
   logic [31:0] write_value;
 
+  logic        clear_ending;
+
   assign clearing = (clear_state != CLEAR_IDLE);
 
   // ===========================================================================
@@ -149,10 +151,18 @@ module egret_histogram (
     end
   end
 
+  // The word registered in the last cycle of a clear is the first one sampled
+  // after it, so it already counts as the previous word of the next one.
+  assign clear_ending = (clear_state == CLEAR_SWEEP) && (clear_address == 7'd127) && !clear;
+
   always_ff @(posedge clk) begin
-    if (!reset_n || clearing) begin
+    if (!reset_n || (clearing && !clear_ending)) begin
       input_rotation_end <= 1'b0;
       last_pin           <= 4'd0;
+    end
+    else if (clear_ending) begin
+      input_rotation_end <= 1'b0;
+      last_pin           <= word_valid ? core_pin : 4'd0;
     end
     else begin
       input_rotation_end <= word_valid && (core_pin < last_pin);

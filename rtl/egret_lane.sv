@@ -40,12 +40,8 @@ module egret_lane #(
 );
 
   // Active configuration after a lane reset (CONFIG reset value)
-  localparam logic [2:0] PHASE_GAIN_RESET    = 3'd3;
-  localparam logic [2:0] INTEGRAL_GAIN_RESET = 3'd1;
-  localparam logic [3:0] LEVEL_STEP_RESET    = 4'd4;
-  localparam logic [5:0] SPAN_RESET          = 6'd20;
-
-  localparam logic [17:0] CONFIG_RESET = {1'b0, 1'b0, SPAN_RESET, LEVEL_STEP_RESET, INTEGRAL_GAIN_RESET, PHASE_GAIN_RESET};
+  localparam logic [17:0] CONFIG_RESET = {1'b0, 1'b0, egret_pkg::SPAN_RESET, egret_pkg::LEVEL_STEP_RESET,
+                                          egret_pkg::INTEGRAL_GAIN_RESET, egret_pkg::PHASE_GAIN_RESET};
 
   localparam logic [3:0] LAST_PIN    = 4'd9;
   localparam logic [3:0] SELECT_FILL = 4'd10;

@@ -24,6 +24,32 @@ name = "shift"
 sdc  = ["sdc/egret_lane_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets of the partition, shared with the top
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["phy*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = ["core_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["cfg_ack", "stat_ack"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+# -----------------------------------------------------------------------------
 # Macros of the top-level bench
 # -----------------------------------------------------------------------------
 

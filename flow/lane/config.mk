@@ -1,0 +1,50 @@
+# =============================================================================
+# config.mk
+# ORFS synthesis settings for egret_lane
+# =============================================================================
+
+LANE_REPOSITORY := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# =============================================================================
+# Design
+# =============================================================================
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = egret_lane
+export DESIGN_NICKNAME  = egret_lane
+
+LANE_RTL                = egret_pkg.sv \
+                          egret_sync.sv \
+                          egret_reset_sync.sv \
+                          egret_clock_gate.sv \
+                          egret_pin.sv \
+                          egret_elastic_buffer.sv \
+                          egret_lane.sv
+export VERILOG_FILES   ?= $(addprefix $(LANE_REPOSITORY)/rtl/,$(LANE_RTL))
+export SDC_FILE         = $(LANE_REPOSITORY)/sdc/egret_lane_func.sdc
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# slang drops the RTL's assertions (--ignore-assertions in the ORFS preamble)
+export SYNTH_HDL_FRONTEND      = slang
+
+# Map at the slow corner. The platform default is the fast one.
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT
+
+# The stock FAx1/HAxp5 adder map is slow at SS, so let ABC build the adders
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 888.89
+
+# Keep egret_pin and the elastic buffer as modules so that cell names stay
+# readable. Constants still cross the module edges, else the step table's zero
+# bits reach the pins as 1,500 tie loads.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_OPT_HIER          = 1
+
+export NUM_CORES              ?= 8

@@ -1,0 +1,330 @@
+# =============================================================================
+# report.tcl
+# Timing, coverage and checks of one stage in one mode
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage $::env(LANE_STAGE)
+set mode  $::env(LANE_MODE)
+set stage_number [scan $stage %d]
+
+open_stage $stage
+read_constraints $mode
+
+file mkdir $build/reports
+utl::teeFileBegin $build/reports/$stage.$mode.rpt
+puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C)"
+
+if {[is_placed]} {
+  estimate_parasitics -placement
+  puts "Parasitics estimated from placement"
+} else {
+  puts "No placement yet: wires are not counted"
+}
+
+set block [ord::get_db_block]
+set failures {}
+
+# =============================================================================
+# Clock gates in shift mode
+# =============================================================================
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would
+# leave every register behind a gate untimed. For the reports the constant is
+# moved from the scan_enable port to the flops' SE pins, so the gates see a free
+# test enable and their registers are timed on scan_clk.
+set held_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [get_pins -quiet [$inst getName]/SE]
+  if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "1"} {
+    incr held_gates
+  }
+}
+if {$held_gates} {
+  puts "$held_gates clock gates have SE held at 1: case analysis moved to the scan flops' SE pins"
+  unset_case_analysis [get_ports scan_enable]
+  set scan_enables {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend scan_enables [get_pins [$inst getName]/SE]
+    }
+  }
+  if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+  }
+}
+
+# =============================================================================
+# Cells and area
+# =============================================================================
+
+set cells 0
+set buffers 0
+set ties 0
+set flops 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_WELLTAP"} continue
+  set name [$master getName]
+  incr cells
+  if {[string match BUF* $name]} { incr buffers }
+  if {[string match TIE* $name]} { incr ties }
+  if {[regexp {^(DFF|SDF)} $name]} { incr flops }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+puts ""
+puts [format "Cells %d (logic without buffers and ties %d, buffers %d, ties %d, flops %d)" \
+  $cells [expr {$cells - $buffers - $ties}] $buffers $ties $flops]
+puts [format "Area of cells and taps %.1f um2 over a core of %.1f um2: utilization %.1f%%" \
+  $area $core_area [expr {100.0 * $area / $core_area}]]
+
+# =============================================================================
+# Coverage per clock group
+# =============================================================================
+
+# The domain of an endpoint: the clock at its register's clock pin, or the port
+proc endpoint_domain {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set inst [get_cells -of_objects $pin]
+  foreach clock_pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if {[get_property $clock_pin is_register_clock]} {
+      set clocks [get_property $clock_pin clocks]
+      if {[llength $clocks]} {
+        return [get_name [lindex $clocks 0]]
+      }
+    }
+  }
+  return unclocked
+}
+
+# An endpoint that a constant holds, or whose every arc onward a constant on
+# another input of the cell blocks (an AND with a tied-low input)
+proc held_by_constant {pin} {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    return 1
+  }
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  set arcs 0
+  set blocked 0
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    incr arcs
+    if {[$edge is_disabled_constant]} {
+      incr blocked
+    }
+  }
+  $edges finish
+  return [expr {$arcs > 0 && $blocked == $arcs}]
+}
+
+# An endpoint that nothing drives, such as SI before the chains are stitched
+proc has_fanin {pin} {
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  set found [$edges has_next]
+  $edges finish
+  return $found
+}
+
+# The endpoint list is only brought up to date by a timing update
+sta::worst_slack_cmd max
+
+set groups [sta::path_group_names]
+array set checked {}
+array set violated {}
+array set untested {}
+set unconstrained {}
+set unconnected {}
+foreach pin [sta::endpoints] {
+  set hit 0
+  foreach group $groups {
+    set slack [sta::endpoint_slack $pin $group max]
+    if {$slack < 1e20} {
+      set hit 1
+      incr checked($group)
+      if {$slack < 0} { incr violated($group) }
+    }
+  }
+  if {$hit} continue
+  set domain [endpoint_domain $pin]
+  if {[held_by_constant $pin]} {
+    incr untested($domain,constant)
+  } elseif {![has_fanin $pin]} {
+    incr untested($domain,unconnected)
+    lappend unconnected [get_full_name $pin]
+  } else {
+    incr untested($domain,unconstrained)
+    lappend unconstrained [get_full_name $pin]
+  }
+}
+
+puts ""
+puts "Setup coverage by path group (endpoints)"
+puts [format "%-14s %9s %9s %9s" group checked met violated]
+foreach group $groups {
+  if {![info exists checked($group)]} continue
+  set bad [expr {[info exists violated($group)] ? $violated($group) : 0}]
+  puts [format "%-14s %9d %9d %9d" $group $checked($group) [expr {$checked($group) - $bad}] $bad]
+}
+puts ""
+puts "Untested endpoints by domain"
+puts [format "%-14s %-14s %9s" domain reason endpoints]
+foreach key [lsort [array names untested]] {
+  lassign [split $key ,] domain reason
+  puts [format "%-14s %-14s %9d" $domain $reason $untested($key)]
+}
+if {![array size untested]} {
+  puts "none"
+}
+
+if {[llength $unconstrained]} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints, first [lrange $unconstrained 0 9]"
+}
+
+# Scan inputs wait for their chain until stitching, and nothing else may float
+set floating {}
+foreach name $unconnected {
+  if {$stage_number < 6 && [regexp {/SI$} $name]} continue
+  lappend floating $name
+}
+if {[llength $floating]} {
+  lappend failures "[llength $floating] endpoints have no driver, first [lrange $floating 0 9]"
+}
+
+# =============================================================================
+# Slack per clock
+# =============================================================================
+
+puts ""
+puts "Setup slack by path group (ps)"
+puts [format "%-14s %9s %11s" group WNS TNS]
+foreach group $groups {
+  if {![info exists checked($group)]} continue
+  set worst 1e30
+  set total 0.0
+  foreach pin [sta::endpoints] {
+    set slack [sta::endpoint_slack $pin $group max]
+    if {$slack < $worst} { set worst $slack }
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  puts [format "%-14s %9.1f %11.1f" $group $worst $total]
+}
+
+puts ""
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+# Every path between two clocks must end on a set_max_delay, and none may keep a
+# hold check
+set clocks [all_clocks]
+foreach from $clocks {
+  foreach to $clocks {
+    if {$from eq $to} continue
+    set from_name [get_name $from]
+    set to_name [get_name $to]
+    foreach path_end [find_timing_paths -from $from -to $to -path_delay max \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      if {![$path_end is_path_delay]} {
+        lappend failures "unbounded crossing $from_name to $to_name at [get_full_name [$path_end pin]]"
+      }
+    }
+    foreach path_end [find_timing_paths -from $from -to $to -path_delay min \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      lappend failures "crossing $from_name to $to_name keeps a hold check at [get_full_name [$path_end pin]]"
+    }
+  }
+}
+
+# =============================================================================
+# Gray pointer skew
+# =============================================================================
+
+# The bits of each Gray pointer reach the first synchronizer stage within 120 ps
+# of one another: the latest arrival of any bit less the earliest of any other
+if {$mode eq "func"} {
+  puts ""
+  puts "Gray pointer skew at the first synchronizer stage (ps)"
+  foreach sync {u_elastic_buffer/u_write_pointer_sync u_elastic_buffer/u_read_pointer_sync} {
+    set late {}
+    set early {}
+    foreach pin [get_pins $sync/first_stage*/D] {
+      lappend late [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
+      lappend early [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+    puts [format "%-40s %7.1f" $sync $skew]
+    if {$skew > 120} {
+      lappend failures [format "Gray pointer bits at %s spread over %.1f ps, more than 120" $sync $skew]
+    }
+  }
+}
+
+# =============================================================================
+# Worst paths
+# =============================================================================
+
+foreach group $groups {
+  if {![info exists checked($group)]} continue
+  puts ""
+  puts "Worst setup path in group $group"
+  report_checks -path_delay max -path_group [list $group] -group_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+
+# =============================================================================
+# Layout checks
+# =============================================================================
+
+# The lane holds standard cells only
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend failures "macro [$inst getName] of [[$inst getMaster] getName]: the lane has none"
+  }
+}
+
+# Every supply pin is on its supply net
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_supplies
+      if {$open_supplies <= 10} {
+        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+puts ""
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+}
+utl::teeFileEnd
+
+if {[llength $failures]} {
+  utl::error FLW 910 "$stage $mode: [llength $failures] checks failed"
+}
+puts [format "%s %s: checks passed in %.1f s" $stage $mode [expr {([clock milliseconds] - $started) / 1000.0}]]

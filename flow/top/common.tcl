@@ -1,0 +1,90 @@
+# =============================================================================
+# common.tcl
+# Libraries, constraints and shared settings for top stages
+# =============================================================================
+
+set repository [file normalize [file join [file dirname [info script]] .. ..]]
+set build      $::env(TOP_BUILD)
+set views      $::env(TOP_LANE_VIEWS)
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set threads    $::env(TOP_THREADS)
+
+set_thread_count $threads
+
+# =============================================================================
+# Libraries at the slow corner
+# =============================================================================
+
+source $platform/liberty_suppressions.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(TOP_VT) {
+  set tag [string map {VT {}} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+
+# The SRAM has a typical view only. The partition's views are written from
+# its placed database.
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_lef $views/egret_lane.lef
+read_liberty $views/egret_lane_slow.lib
+
+# The first threshold flavour gives taps, ties and the flops
+set primary_tag [string map {VT {}} [lindex $::env(TOP_VT) 0]]
+
+# =============================================================================
+# Stage helpers
+# =============================================================================
+
+proc open_stage {name} {
+  global build
+  read_db $build/$name.odb
+  source $::platform/setRC.tcl
+  set_dont_use $::env(TOP_DONT_USE)
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb.partial
+  file rename -force $build/$name.odb.partial $build/$name.odb
+}
+
+# Reads a mode's SDC. Any warning (an object not found) or error stops the stage.
+proc read_constraints {mode} {
+  global repository
+  set file $repository/sdc/egret_cdr_$mode.sdc
+  utl::teeStringBegin
+  set failed [catch {source $file} message]
+  set text [utl::teeStringEnd]
+  set warnings [regexp -all -line {^\[(WARNING|ERROR) STA-} $text]
+  if {$failed || $warnings} {
+    utl::error FLW 801 "$file: $warnings warnings while reading constraints. $message"
+  }
+}
+
+proc is_placed {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The histogram SRAM of one lane
+proc find_sram {index} {
+  set block [ord::get_db_block]
+  foreach name [list u_hist_ram$index/u_macro u_hist_ram$index.u_macro] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  utl::error FLW 802 "no SRAM instance for lane $index"
+}

@@ -1,0 +1,111 @@
+# =============================================================================
+# pdn.tcl
+# Power grid of egret_cdr from the M9 bumps down
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 2_floorplan
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# =============================================================================
+# Supplies
+# =============================================================================
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Core grid
+# =============================================================================
+
+# Bumps sit on M9 at 50 um for each rail, VSS halfway between two VDD bumps.
+set bump_pitch 50.0
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+
+# Rails and the standard-cell mesh
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+
+# M7 runs over the partitions too and meets their M6 straps
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+
+# Power-only layers
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 \
+  -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - 0.8}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# =============================================================================
+# Partitions
+# =============================================================================
+
+# The partition's M6 straps are its supply pins. They are joined from the
+# top's M7 straps, with V6 cuts spread to the deck's 45 nm spacing.
+define_pdn_grid -name partitions -macro -cells egret_lane -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# =============================================================================
+# SRAMs
+# =============================================================================
+
+# The SRAM supplies run along M4. The core M5 straps cross it.
+define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# =============================================================================
+# Bumps
+# =============================================================================
+
+# Each bump lands on its rail's M9 strap through a 16 um pad. The pads are
+# the grid's pins, and their centres are listed for the drop analysis.
+set pad_length 16.0
+set m9 [[ord::get_db_tech] findLayer M9]
+set bumps [open $build/bumps.tsv w]
+puts $bumps "net\tlayer\tx_um\ty_um"
+foreach net_name {VDD VSS} {
+  set net   [$block findNet $net_name]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setIoType INOUT
+  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  set first [expr {$net_name eq "VDD" ? $bump_pitch / 2 : $bump_pitch}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set low  [expr {[$box yMin] / double($dbu) + $pad_length / 2}]
+      set high [expr {[$box yMax] / double($dbu) - $pad_length / 2}]
+      for {set y $first} {$y <= $high} {set y [expr {$y + $bump_pitch}]} {
+        if {$y < $low} continue
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m9 [$box xMin] [expr {round(($y - $pad_length / 2) * $dbu)}] \
+          [$box xMax] [expr {round(($y + $pad_length / 2) * $dbu)}]
+        $pin setPlacementStatus FIRM
+        puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net_name $x $y]
+      }
+    }
+  }
+}
+close $bumps
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# Every rail, strap and macro pin must reach the bumps
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

@@ -1,0 +1,419 @@
+# =============================================================================
+# report.tcl
+# Timing, coverage and checks of one top stage in one mode
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage $::env(TOP_STAGE)
+set mode  $::env(TOP_MODE)
+set stage_number [scan $stage %d]
+
+open_stage $stage
+read_constraints $mode
+
+file mkdir $build/reports
+utl::teeFileBegin $build/reports/$stage.$mode.rpt
+puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C)"
+
+if {[is_placed]} {
+  estimate_parasitics -placement
+  puts "Parasitics estimated from placement"
+} else {
+  puts "No placement yet: wires are not counted"
+}
+
+set block [ord::get_db_block]
+set failures {}
+
+# =============================================================================
+# Cells and area
+# =============================================================================
+
+set cells 0
+set buffers 0
+set ties 0
+set flops 0
+set area 0.0
+set taps 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    set taps [expr {$taps + $size}]
+    continue
+  }
+  if {![string match CORE* [$master getType]]} continue
+  set name [$master getName]
+  incr cells
+  set area [expr {$area + $size}]
+  if {[string match BUF* $name]} { incr buffers }
+  if {[string match TIE* $name]} { incr ties }
+  if {[regexp {^(DFF|SDF)} $name]} { incr flops }
+}
+
+# The floorplan records the core area of the L on the block
+set die [$block getDieArea]
+set core_area [odb::dbDoubleProperty_find $block core_area_um2]
+if {$core_area eq "NULL"} {
+  utl::error FLW 830 "the database holds no core area of the L"
+}
+set core_area [$core_area getValue]
+puts ""
+puts [format "Cells %d (logic without buffers and ties %d, buffers %d, ties %d, flops %d)" \
+  $cells [expr {$cells - $buffers - $ties}] $buffers $ties $flops]
+puts [format "Cells %.1f um2, taps %.1f um2, macros %.1f um2 over an L core of %.1f um2: utilization %.1f%%" \
+  $area $taps $macro_area $core_area [expr {100.0 * ($area + $taps + $macro_area) / $core_area}]]
+
+# =============================================================================
+# Coverage per clock group
+# =============================================================================
+
+# The domain of an endpoint: the clock at its register's clock pin, or the port
+proc endpoint_domain {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set inst [get_cells -of_objects $pin]
+  foreach clock_pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if {[get_property $clock_pin is_register_clock]} {
+      set clocks [get_property $clock_pin clocks]
+      if {[llength $clocks]} {
+        return [get_name [lindex $clocks 0]]
+      }
+    }
+  }
+  return unclocked
+}
+
+# An endpoint that a constant holds, or whose every arc onward a constant on
+# another input of the cell blocks (an AND with a tied-low input)
+proc held_by_constant {pin} {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    return 1
+  }
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  set arcs 0
+  set blocked 0
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    incr arcs
+    if {[$edge is_disabled_constant]} {
+      incr blocked
+    }
+  }
+  $edges finish
+  return [expr {$arcs > 0 && $blocked == $arcs}]
+}
+
+# Whether something drives the net of a pin or an output port
+proc is_driven {pin} {
+  set block [ord::get_db_block]
+  if {[get_property $pin is_port]} {
+    set net [[$block findBTerm [get_full_name $pin]] getNet]
+  } else {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The endpoint list is only brought up to date by a timing update
+sta::worst_slack_cmd max
+
+# The timer's own list of what lacks a constraint, as check_setup gives it
+proc check_findings {flags} {
+  set names {}
+  foreach finding [sta::check_timing_cmd {*}$flags] {
+    lappend names {*}[lrange $finding 1 end]
+  }
+  return $names
+}
+set unconstrained_endpoints {}
+foreach name [check_findings {0 0 0 0 1 0 0}] {
+  dict set unconstrained_endpoints $name 1
+}
+
+# Whether a path that ends at the pin would be checked there
+proc has_check {pin} {
+  if {[get_property $pin is_port]} {
+    return 1
+  }
+  foreach edge [get_timing_edges -to $pin] {
+    if {[$edge role] in {setup recovery "latch setup"}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A port without a delay passes when a delay limit bounds it (a raw reset) or
+# when case analysis blocks every path from it to a check (a clock port of
+# another mode, whose paths end at its test clock mux)
+foreach {kind flags side} {
+  "inputs without a delay or bound"  {1 0 0 0 0 0 0} -from
+  "outputs without a delay or bound" {0 1 0 0 0 0 0} -to
+} {
+  set open {}
+  foreach name [check_findings $flags] {
+    set port [get_ports $name]
+    if {[llength [find_timing_paths $side $port -path_delay min_max]]} continue
+    foreach end [find_timing_paths $side $port -path_delay max -unconstrained -group_path_count 1000] {
+      if {[has_check [$end pin]]} {
+        lappend open $name
+        break
+      }
+    }
+  }
+  if {[llength $open]} {
+    lappend failures "[llength $open] $kind, first [lrange $open 0 9]"
+  }
+}
+set unclocked [check_findings {0 0 0 1 0 0 0}]
+if {[llength $unclocked]} {
+  lappend failures "[llength $unclocked] registers without a clock, first [lrange $unclocked 0 9]"
+}
+
+set groups [sta::path_group_names]
+array set checked {}
+array set violated {}
+array set untested {}
+set unconstrained {}
+set unconnected {}
+foreach pin [sta::endpoints] {
+  set hit 0
+  foreach group $groups {
+    set slack [sta::endpoint_slack $pin $group max]
+    if {$slack < 1e20} {
+      set hit 1
+      incr checked($group)
+      if {$slack < 0} { incr violated($group) }
+    }
+  }
+  if {$hit} continue
+  set domain [endpoint_domain $pin]
+  if {[held_by_constant $pin]} {
+    incr untested($domain,constant)
+  } elseif {![is_driven $pin]} {
+    incr untested($domain,unconnected)
+    lappend unconnected [get_full_name $pin]
+  } elseif {[dict exists $unconstrained_endpoints [get_full_name $pin]]} {
+    # Cut by this mode's exceptions; the other mode must time it
+    incr untested($domain,excepted)
+    lappend unconstrained [get_full_name $pin]
+  } elseif {[get_property $pin is_port]} {
+    # A port with a delay and no slack: an exception cuts it
+    incr untested($domain,excepted)
+  } else {
+    # A macro pin that ends a path without a check of its own: the SRAM's
+    # write clock, or a partition output the top leaves unused
+    incr untested($domain,no_check)
+  }
+}
+
+puts ""
+puts "Setup coverage by path group (endpoints)"
+puts [format "%-14s %9s %9s %9s" group checked met violated]
+foreach group $groups {
+  if {![info exists checked($group)]} continue
+  set bad [expr {[info exists violated($group)] ? $violated($group) : 0}]
+  puts [format "%-14s %9d %9d %9d" $group $checked($group) [expr {$checked($group) - $bad}] $bad]
+}
+puts ""
+puts "Untested endpoints by domain"
+puts [format "%-14s %-14s %9s" domain reason endpoints]
+foreach key [lsort [array names untested]] {
+  lassign [split $key ,] domain reason
+  puts [format "%-14s %-14s %9d" $domain $reason $untested($key)]
+}
+if {![array size untested]} {
+  puts "none"
+}
+
+# An endpoint that this mode's exceptions leave unconstrained must be timed in
+# the other mode. The functional report runs first and leaves its list for the
+# shift report, which judges both.
+set untimed_file $build/reports/$stage.func.untimed
+if {$mode eq "func"} {
+  set file [open $untimed_file w]
+  puts $file [join $unconstrained "\n"]
+  close $file
+} else {
+  if {![file exists $untimed_file] || [file mtime $untimed_file] < [file mtime $build/$stage.odb]} {
+    utl::error FLW 831 "$untimed_file is missing or older than the stage: run the functional report first"
+  }
+  set file [open $untimed_file]
+  set in_func {}
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set in_func $name 1
+  }
+  close $file
+  set both {}
+  foreach name $unconstrained {
+    if {[dict exists $in_func $name]} {
+      lappend both $name
+    }
+  }
+  if {[llength $both]} {
+    lappend failures "[llength $both] endpoints unconstrained in both modes, first [lrange $both 0 9]"
+  }
+}
+
+# Scan inputs wait for their chain until stitching, and nothing else may float
+set floating {}
+foreach name $unconnected {
+  if {$stage_number < 6 && [regexp {/SI$} $name]} continue
+  lappend floating $name
+}
+if {[llength $floating]} {
+  lappend failures "[llength $floating] endpoints have no driver, first [lrange $floating 0 9]"
+}
+
+# =============================================================================
+# Slack per clock
+# =============================================================================
+
+puts ""
+puts "Setup slack by path group (ps)"
+puts [format "%-14s %9s %11s" group WNS TNS]
+foreach group $groups {
+  if {![info exists checked($group)]} continue
+  set worst 1e30
+  set total 0.0
+  foreach pin [sta::endpoints] {
+    set slack [sta::endpoint_slack $pin $group max]
+    if {$slack < $worst} { set worst $slack }
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  puts [format "%-14s %9.1f %11.1f" $group $worst $total]
+}
+
+puts ""
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+# Every path between two clocks must end on a set_max_delay, and none may keep a
+# hold check
+set clocks [all_clocks]
+foreach from $clocks {
+  foreach to $clocks {
+    if {$from eq $to} continue
+    set from_name [get_name $from]
+    set to_name [get_name $to]
+    foreach path_end [find_timing_paths -from $from -to $to -path_delay max \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      if {![$path_end is_path_delay]} {
+        lappend failures "unbounded crossing $from_name to $to_name at [get_full_name [$path_end pin]]"
+      }
+    }
+    foreach path_end [find_timing_paths -from $from -to $to -path_delay min \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      lappend failures "crossing $from_name to $to_name keeps a hold check at [get_full_name [$path_end pin]]"
+    }
+  }
+}
+
+# =============================================================================
+# Worst paths
+# =============================================================================
+
+foreach group $groups {
+  if {![info exists checked($group)]} continue
+  puts ""
+  puts "Worst setup path in group $group"
+  report_checks -path_delay max -path_group [list $group] -group_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+
+# =============================================================================
+# Layout checks
+# =============================================================================
+
+# The partitions and SRAMs stand fixed in R0, inside the die and apart
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  if {[$inst getOrient] ne "R0"} {
+    lappend failures "macro $name is in [$inst getOrient], not R0"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend failures "macro $name lies outside the die"
+  }
+}
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} continue
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend failures "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+if {[llength $macros] != 16} {
+  lappend failures "[llength $macros] macros placed, not 8 partitions and 8 SRAMs"
+}
+
+# Every supply pin is on its supply net
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_supplies
+      if {$open_supplies <= 10} {
+        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+puts ""
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+}
+utl::teeFileEnd
+
+if {[llength $failures]} {
+  utl::error FLW 910 "$stage $mode: [llength $failures] checks failed"
+}
+puts "$stage $mode: checks passed"
