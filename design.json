@@ -164,8 +164,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "sdc/egret_cdr_func.sdc",
-      "sdc/egret_cdr_shift.sdc"
+      "sdc/egret_cdr_func.sdc"
     ]
   },
   "goal": {

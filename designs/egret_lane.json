@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/lane/config.mk",
     "sdc": [
-      "sdc/egret_lane_func.sdc",
-      "sdc/egret_lane_shift.sdc"
+      "sdc/egret_lane_func.sdc"
     ]
   },
   "goal": {

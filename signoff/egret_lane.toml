@@ -49,6 +49,29 @@ name      = ["cfg_ack", "stat_ack"]
 modes     = ["func"]
 output_ns = [0.0, 0.5]
 
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.4]
+
+# Shift: the tester's budget is half the scan period, less for scan_in[0],
+# whose chain starts on falling-edge flops
+[[timing.port]]
+name      = ["phy*", "core_*", "cfg_*", "stat_*", "scan_in[1]", "scan_out*", "scan_enable"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_in[0]"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+
 # -----------------------------------------------------------------------------
 # Macros of the top-level bench
 # -----------------------------------------------------------------------------

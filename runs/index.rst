@@ -1,0 +1,73 @@
+==============
+Egret-CDR runs
+==============
+
+Each row is a run that decided something. Slacks are at SS with 5% derate
+and 27 ps setup uncertainty, in ps, before clock tree synthesis with ideal
+clocks unless the stage says otherwise. Hold is the worst hold slack of the
+same run. Area is standard-cell area with taps, in um2. A dash means the run
+did not reach or measure that figure.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `lane-synth-depth <lane-synth-depth.rst>`_
+     - b85cfd5, 7fd6b84
+     - egret_lane
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,213 (depth 8)
+   * - `lane-place-depth8 <lane-place-depth8.rst>`_
+     - b85cfd5
+     - egret_lane
+     - placement
+     - +26.1
+     - 0
+     - +18.9
+     - 0
+     - -
+     - 5,623
+   * - `lane-place-depth6 <lane-place-depth6.rst>`_
+     - 7fd6b84
+     - egret_lane
+     - placement
+     - +38.7
+     - 0
+     - +16.0
+     - -
+     - -
+     - 5,472
+   * - `bench-histogram-clear <bench-histogram-clear.rst>`_
+     - b85cfd5
+     - egret_cdr
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `mutants-first <mutants-first.rst>`_
+     - 7fd6b84
+     - egret_cdr
+     - RTL mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
