@@ -39,8 +39,11 @@ test-lane-flow: lane-place lane-check
 test-early-lane: lane-place
 	signoff run signoff/egret_lane.toml --early build/lane/7_place.odb --out build/signoff/egret_lane.early
 
-test-early-top: top-synth
-	signoff run signoff/egret_cdr.toml --early build/top/1_synth.v --out build/signoff/egret_cdr.early
+# The top's paths into the partitions are judged with the views written from
+# the placed partition
+test-early-top: top-synth top-views
+	signoff run signoff/egret_cdr.toml --early build/top/1_synth.v -D lane_views=build/top/views \
+	  --out build/signoff/egret_cdr.early
 
 # =============================================================================
 # Layout

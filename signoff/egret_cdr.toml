@@ -7,6 +7,11 @@ include = "signoff/egret_cdr.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The partition's views: its routed ones by default; CI's early run points at
+# the views written from its placed database
+[vars]
+lane_views = "build/lane/views"
+
 [files]
 synth = "build/top/1_synth.v"
 odb   = "build/top/final.odb"
@@ -34,9 +39,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "egret_lane"
-lef  = "build/lane/views/egret_lane.lef"
+lef  = "$lane_views/egret_lane.lef"
 gds  = "build/lane/final.gds"
-lib  = { slow = "build/lane/views/egret_lane_slow.lib", fast = "build/lane/views/egret_lane_fast.lib", typical = "build/lane/views/egret_lane_typical.lib" }
+lib  = { slow = "$lane_views/egret_lane_slow.lib", fast = "$lane_views/egret_lane_fast.lib", typical = "$lane_views/egret_lane_typical.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan, stitched in the layout
