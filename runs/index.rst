@@ -71,3 +71,13 @@ did not reach or measure that figure.
      - -
      - -
      - -
+   * - `top-place-1 <top-place-1.rst>`_
+     - 7fd6b84
+     - egret_cdr
+     - placement
+     - +7.4
+     - 0
+     - +27.8
+     - -
+     - -
+     - 4,928

@@ -104,7 +104,7 @@ def main():
     for number, (label, _) in enumerate(groups):
         colour = PALETTE[number % len(PALETTE)]
         show(10 + number, colour, colour)
-    show(4, MACRO_COLOUR, MACRO_COLOUR, pattern=0)
+    show(4, MACRO_COLOUR, "#ffffff", pattern=0, width=2)
     show(6, "#e8e8e8", "#b0b0b0", pattern=1)
     show(5, PIN_COLOUR, PIN_COLOUR)
     view.max_hier()

@@ -143,24 +143,27 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Configuration and status requests cross into each lane's rclk through the
 # partition's own two-stage synchronizers. The top keeps one rclk cycle for
-# its wire to the partition pins and back.
+# its wire to the partition pins.
 set lane_requests [get_pins {u_lane*/cfg_request u_lane*/stat_request}]
 set_max_delay 888.89 -ignore_clock_latency -from [get_clocks pclk] -to $lane_requests
 set_false_path -hold -from [get_clocks pclk] -to $lane_requests
 
+# The acknowledges leave rclk registers and are synchronized in pclk, again
+# with one rclk cycle for the wire
 set lane_acknowledges [get_pins {u_lane*/cfg_ack u_lane*/stat_ack}]
 set_max_delay 888.89 -ignore_clock_latency -through $lane_acknowledges -to [get_clocks pclk]
 set_false_path -hold -through $lane_acknowledges -to [get_clocks pclk]
 
 # The configuration fields and stat_select change at least one pclk cycle
-# before the request rises and hold until the acknowledge. The snapshot on
-# stat_data holds from stat_ack until the request falls and is read after the
-# acknowledge is synchronized. Each is read two synchronizer edges after its
-# handshake, so two rclk cycles bound the held data.
+# before the request rises and hold until the acknowledge. The partition
+# loads them two synchronizer edges after the request, so two rclk cycles
+# bound them.
 set lane_held_inputs [get_pins {u_lane*/cfg_phase_gain* u_lane*/cfg_integral_gain* u_lane*/cfg_level_step* u_lane*/cfg_span* u_lane*/cfg_phase_hold u_lane*/cfg_level_hold u_lane*/stat_select*}]
 set_max_delay 1777.78 -ignore_clock_latency -from [get_clocks pclk] -to $lane_held_inputs
 set_false_path -hold -from [get_clocks pclk] -to $lane_held_inputs
 
+# The status snapshot holds from stat_ack until the request falls, and pclk
+# reads it only after synchronizing stat_ack, so two rclk cycles bound it too
 set lane_held_outputs [get_pins {u_lane*/stat_data*}]
 set_max_delay 1777.78 -ignore_clock_latency -through $lane_held_outputs -to [get_clocks pclk]
 set_false_path -hold -through $lane_held_outputs -to [get_clocks pclk]

@@ -47,6 +47,12 @@ proc open_stage {name} {
   read_db $build/$name.odb
   source $::platform/setRC.tcl
   set_dont_use $::env(TOP_DONT_USE)
+
+  # The platform gives M8 and M9 no resistance, which stops the drop analysis
+  # on the top's grid. The resistances come from the extraction rules and the
+  # capacitance from M7.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.147
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.147
 }
 
 proc save_stage {name} {

@@ -133,9 +133,11 @@ set bar_core     [expr {($bar_width - 2 * $margin_x) * ($bar_height - 2 * $margi
 set arm_core_width [expr {$arm_width - 2 * $margin_x}]
 set arm_height   [round_up [expr {($core_needed - $bar_core) / $arm_core_width}] $row_height]
 
-# The SRAMs stand in one row in the arm with their halos.
-set sram_halo 2.16
-set arm_least [round_up [expr {$sram_height + 2 * $sram_halo + 10 * $row_height}] $row_height]
+# The arm must hold one row of SRAMs with their halos and, above them, the
+# rows of the read port's output registers
+set sram_halo   2.16
+set output_rows 12
+set arm_least   [round_up [expr {$sram_height + 2 * $sram_halo + $output_rows * $row_height}] $row_height]
 if {$arm_height < $arm_least} {
   utl::info FLW 812 "arm raised from $arm_height to $arm_least um to hold the SRAMs"
   set arm_height $arm_least
@@ -292,7 +294,7 @@ proc place_cells {cells x y} {
     }
   }
   if {$row eq ""} {
-    utl::error FLW 817 "no row at ([expr {$x}], [expr {$y}]) for [[lindex $cells 0] getName]"
+    utl::error FLW 817 "no row at ($x, $y) um for [[lindex $cells 0] getName]"
   }
   set box  [$row getBBox]
   set step [$row getSpacing]
@@ -440,10 +442,11 @@ place_cells [mux_cells u_clock_mux_pclk] [expr {$margin_x + 1.0}] [expr {$west_y
 # Read port output registers
 # =============================================================================
 
-# The output registers of the read port and the inverters after them stand in
-# a fence along the arm's north edge, beside their mc_ pins. Left to the
-# placer, they settle halfway to the band registers and the 445 ps output
-# budget is lost on the wire.
+# The output registers of the read port and the inverters after them are
+# placed in the top rows of the arm, each under its mc_ pin, and fixed. Left
+# to the placer, they settle halfway to the band registers and the 445 ps
+# output budget is lost on the wire. Flops are counted at their scan twin's
+# width, which they take at the scan swap.
 proc port_driver_cells {bterm} {
   set cells {}
   set net [$bterm getNet]
@@ -457,7 +460,7 @@ proc port_driver_cells {bterm} {
     if {$driver eq ""} {
       return {}
     }
-    lappend cells $driver
+    set cells [linsert $cells 0 $driver]
     set master [$driver getMaster]
     if {[$master isSequential]} {
       return $cells
@@ -470,23 +473,81 @@ proc port_driver_cells {bterm} {
   return {}
 }
 
-set output_depth 10.8
-set region [odb::dbRegion_create $block read_port_outputs]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region \
-  [expr {round($margin_x * $dbu)}] [expr {round(($die_height - $margin_y - $output_depth) * $dbu)}] \
-  [expr {round(($arm_width - $margin_x) * $dbu)}] [expr {round(($die_height - $margin_y) * $dbu)}]
+proc placed_width {inst} {
+  set master [$inst getMaster]
+  if {[regsub {^DFF([HL])QN(x[0-9])_} [$master getName] {SDF\1\2_} twin]} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  return [$master getWidth]
+}
+
+# The top rows of the arm, each with the taps already in it
+set arm_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= round(($bar_height - $margin_y) * $dbu)} {
+    lappend arm_rows [list [[$row getBBox] yMin] $row]
+  }
+}
+set arm_rows [lrange [lsort -integer -decreasing -index 0 $arm_rows] 0 [expr {$output_rows - 1}]]
+array set row_taps {}
+array set row_next {}
+foreach item $arm_rows {
+  lassign $item y row
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == $y} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set row_taps($y) [lsort -integer -index 0 $spans]
+  set row_next($y) [[$row getBBox] xMin]
+}
+
 set output_registers 0
 foreach name $north_ports {
   set cells [port_driver_cells [$block findBTerm $name]]
   if {![llength $cells]} {
     utl::error FLW 818 "no output register found for $name"
   }
+  set width 0
   foreach cell $cells {
-    if {[$cell getRegion] eq "NULL"} {
-      $region addInst $cell
+    incr width [placed_width $cell]
+  }
+  set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set target [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
+
+  # The row that takes the unit closest to its pin, past any tap in the way
+  set best ""
+  foreach item $arm_rows {
+    lassign $item y row
+    set step [$row getSpacing]
+    set origin [[$row getBBox] xMin]
+    set x [expr {max($target, $row_next($y))}]
+    set x [expr {$origin + ($x - $origin + $step - 1) / $step * $step}]
+    foreach span $row_taps($y) {
+      if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+        set x [expr {$origin + ([lindex $span 1] - $origin + $step - 1) / $step * $step}]
+      }
+    }
+    if {$x + $width > [[$row getBBox] xMax]} continue
+    set cost [expr {abs($x - $target) + ([lindex [lindex $arm_rows 0] 0] - $y)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $x $y $row]
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 818 "no room in the top rows for the output register of $name"
+  }
+  lassign $best cost x y row
+  foreach cell $cells {
+    $cell setOrient [$row getOrient]
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    incr x [placed_width $cell]
+  }
+  set row_next($y) $x
   incr output_registers
 }
 
@@ -510,7 +571,7 @@ puts $report [format "%-26s %.3f x %.3f um" "bar" $bar_width $bar_height]
 puts $report [format "%-26s %.3f x %.3f um" "arm" $arm_width $arm_height]
 puts $report [format "%-26s %.3f um (%d wires at %.2f per um)" "band" $band_height $band_wires $band_capacity]
 puts $report [format "%-26s %.3f um" "strip" $strip_height]
-puts $report [format "%-26s %d registers in %.1f um" "read port output region" $output_registers $output_depth]
+puts $report [format "%-26s %d in the top %d rows" "read port output registers" $output_registers $output_rows]
 puts $report [format "%-26s %.3f um at pitch %.3f um" "partition width" $lane_width $lane_pitch]
 puts $report [format "%-26s %.1f um2" "standard cells" $cell_area]
 puts $report [format "%-26s %.1f um2" "taps" $tap_area]

@@ -9,12 +9,11 @@ open_stage 4_scan_swap
 read_constraints func
 
 # The top's own cells fill a small share of the free rows, so a moderate
-# target density keeps each unit close to the pins it serves.
+# target density keeps each unit close to the pins it serves. No padding:
+# the output registers stand abutted in the floorplan.
 global_placement \
   -timing_driven \
-  -density 0.60 \
-  -pad_left 1 \
-  -pad_right 1
+  -density 0.60
 
 # Timing-driven placement adds buffers, which join the supplies here
 global_connect

@@ -10,6 +10,15 @@ read_constraints func
 
 estimate_parasitics -placement
 
+# The output registers fixed in the floorplan may now be resized, so the
+# legalizer is free to move them a little. The test clock muxes stay fixed.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] getType] ne "CORE"} continue
+  if {[string match u_clock_mux_* [$inst getName]]} continue
+  $inst setPlacementStatus PLACED
+}
+
 # =============================================================================
 # Electrical repair
 # =============================================================================
@@ -17,26 +26,10 @@ estimate_parasitics -placement
 # Every port that switches gets a buffer. buffer_ports skips the inputs that
 # case analysis holds, so the two test inputs are buffered by hand.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
-set block [ord::get_db_block]
 foreach name {scan_mode scan_enable} {
-  set net [[$block findBTerm $name] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_tag -load_pins $loads \
+  set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+  insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_$primary_tag \
     -buffer_name ${name}_buffer -net_name ${name}_buffered
-}
-
-# The read data port buffers join the output registers in their fence
-set fence [$block findRegion read_port_outputs]
-foreach bterm [$block getBTerms] {
-  if {![string match mc_* [$bterm getName]]} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] getRegion] eq "NULL"} {
-      $fence addInst [$iterm getInst]
-    }
-  }
 }
 
 repair_design -verbose
@@ -51,7 +44,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -skip_last_gasp -verbose
+  repair_timing -setup -verbose
 }
 
 # =============================================================================
@@ -59,6 +52,15 @@ if {[sta::worst_slack_cmd max] < 0} {
 # =============================================================================
 
 detailed_placement
+
+# Legalizing moves cells off their repaired places, so the paths it broke
+# are repaired once more on the legal placement
+estimate_parasitics -placement
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -verbose
+  detailed_placement
+}
+
 optimize_mirroring
 check_placement -verbose
 

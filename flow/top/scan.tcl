@@ -31,7 +31,8 @@ set chains {
 # DFFHQN becomes SDFH and DFFLQN becomes SDFL, in the same drive and flavour.
 # The reset synchronizers' DFFASRHQN have no scan twin and stay as they are.
 # Every scan enable joins scan_enable now; SI is joined when the chains are
-# stitched after global placement. A flop keeps its placement region.
+# stitched after global placement. A flop placed in the floorplan keeps its
+# place; the floorplan left room for the scan twin's width.
 proc swap_flops {} {
   global db block
   set scan_enable [[$block findBTerm scan_enable] getNet]
@@ -60,11 +61,15 @@ proc swap_flops {} {
       }
     }
 
-    set region [$inst getRegion]
+    set status [$inst getPlacementStatus]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $master $name]
-    if {$region ne "NULL"} {
-      $region addInst $scan
+    if {$status ne "NONE"} {
+      $scan setOrient $orient
+      $scan setLocation $x $y
+      $scan setPlacementStatus $status
     }
     foreach {pin net} $connections {
       [$scan findITerm $pin] connect $net
