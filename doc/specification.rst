@@ -501,8 +501,9 @@ Partition
 ---------
 
 The partition outline is set from its synthesized area at 58% utilization.
-Its width is the lane pitch of the PHY, 76 um; its height follows from the
-area (about 96 um in the plan). Pins 0 to 9 occupy equal slices of the south
+Its width is the lane pitch of the PHY, 76 um, and its height follows from
+the area: 128 um at EB_DEPTH 6, against the 96 um of the first estimate,
+because the pin loops take about 3,300 cells each. Pins 0 to 9 occupy equal slices of the south
 edge, pin 0 at the west, each slice carrying that pin's 40 inputs and 49
 outputs on M3 and M5. rclk and rst_rclk_n enter at the centre of the south
 edge. The input and output registers stand in the bottom rows and each pin's
@@ -537,9 +538,13 @@ egret_align, egret_read_port along its north edge and egret_apb along its
 west edge. mc_ pins leave the arm's north edge, APB and scan pins the west
 edge, and clk_core enters at the east end of the arm's north edge.
 
-The first estimate at 52% utilization over the L, counting standard cells,
-taps, SRAMs and partitions, is a bar of 656 x 167 um and an arm of 336 x 38
-um. The outline is fixed from the synthesized areas before RTL freeze.
+The outline is sized from the synthesized areas at 52% utilization over
+the L, counting standard cells, taps, SRAMs and partitions. With the
+partition 128 um tall, the bar is 611.7 x 199.5 um (a 5.9 um strip, the
+partitions at a pitch of 76.032 um and a band of 63.5 um for 1,156 wires) and
+the arm 307.6 x 132.0 um. The first estimate, with 96 um partitions, was a
+bar of 656 x 167 um and an arm of 336 x 38 um. The outline joins the limits
+at RTL freeze.
 
 Clock trees
 -----------
@@ -586,9 +591,9 @@ Cells                                    26,000 per partition and 17,000 at the 
                                          (estimates)
 =======================================  =====================================================
 
-The port budgets leave at least 280 ps of path after uncertainty, half the
-skew and on-chip variation on the tightest port (mc_read_data, 888.89 - 445
-- 27 - 50 - 5% of the rest). EB_DEPTH is set after the first synthesis to
+The port budgets leave about 350 ps of path on the tightest port
+(mc_read_data: 888.89 ps less 445 ps outside, 27 ps of uncertainty, 50 ps of
+half the skew and 5% on the rest). EB_DEPTH is set after the first synthesis to
 come nearest the cell estimate. An entry costs about 430 cells, so the depth
 moves a partition by about 3% for each step of two; every depth in range is
 functionally valid.
