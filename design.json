@@ -133,6 +133,7 @@
     "top": "egret_cdr_tb",
     "files": [
       "tb/egret_phy_model.sv",
+      "tb/egret_loop_reference.sv",
       "tb/egret_cdr_tb.sv"
     ],
     "inc": [
@@ -151,7 +152,8 @@
       "+test=drift",
       "+test=review_age",
       "+test=review_reset",
-      "+test=trace"
+      "+test=trace",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,7 @@
       "rtl/egret_apb.sv",
       "rtl/egret_cdr.sv",
       "tb/egret_phy_model.sv",
+      "tb/egret_loop_reference.sv",
       "tb/egret_cdr_tb.sv"
     ],
     "inc": [
@@ -67,7 +68,8 @@
       "+test=drift",
       "+test=review_age",
       "+test=review_reset",
-      "+test=trace"
+      "+test=trace",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

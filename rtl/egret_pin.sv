@@ -27,7 +27,7 @@ module egret_pin #(
   localparam logic [5:0]  SHADOW_2_RESET = 6'd40;
   localparam logic [5:0]  SHADOW_3_RESET = 6'd56;
 
-  localparam logic [5:0]  SHADOW_RESET [4] = '{SHADOW_0_RESET, SHADOW_1_RESET, SHADOW_2_RESET, SHADOW_3_RESET};
+  localparam logic [23:0] SHADOW_RESET   = {SHADOW_3_RESET, SHADOW_2_RESET, SHADOW_1_RESET, SHADOW_0_RESET};
 
   // |code_a - code_b| >= span
   function automatic logic span_reached(input logic [5:0] code_a, input logic [5:0] code_b, input logic [5:0] span);
@@ -177,7 +177,9 @@ module egret_pin #(
       shadow_code[3] <= SHADOW_3_RESET;
     end
     else begin
-      shadow_code    <= shadow_code_next;
+      for (int l = 0; l < 4; l++) begin
+        shadow_code[l] <= shadow_code_next[l];
+      end
     end
   end
 
@@ -200,12 +202,14 @@ module egret_pin #(
     if (!reset_n) begin
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j < 4; j++) begin
-          span_met[i][j] <= (i != j) && span_reached(SHADOW_RESET[i], SHADOW_RESET[j], CONFIG_RESET[15:10]);
+          span_met[i][j] <= (i != j) && span_reached(SHADOW_RESET[6*i +: 6], SHADOW_RESET[6*j +: 6], CONFIG_RESET[15:10]);
         end
       end
     end
     else begin
-      span_met <= span_met_next;
+      for (int i = 0; i < 4; i++) begin
+        span_met[i] <= span_met_next[i];
+      end
     end
   end
 
@@ -267,7 +271,9 @@ module egret_pin #(
   always_ff @(posedge clk) begin
     vote_plus    <= vote_plus_next;
     vote_minus   <= vote_minus_next;
-    level_change <= level_change_next;
+    for (int l = 0; l < 4; l++) begin
+      level_change[l] <= level_change_next[l];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -314,7 +320,9 @@ module egret_pin #(
       estimate[3] <= LEVEL_3_RESET;
     end
     else if (!level_hold) begin
-      estimate <= estimate_next;
+      for (int l = 0; l < 4; l++) begin
+        estimate[l] <= estimate_next[l];
+      end
     end
   end
 

@@ -16,6 +16,7 @@ module egret_cdr_tb;
   localparam int          MODE_DATA           = 0;
   localparam int          MODE_QUIET          = 1;
   localparam int          MODE_INJECT         = 2;
+  localparam int          MODE_STRESS         = 3;
 
   localparam real         CORE_ORIGIN         = 2000.0;
   localparam real         PCLK_PERIOD         = 5000.0;
@@ -41,6 +42,11 @@ module egret_cdr_tb;
   localparam logic [31:0] CONFIG_A            = 32'h0001_2312;
   localparam logic [31:0] CONFIG_B            = 32'h0001_6524;
   localparam logic [31:0] CONFIG_C            = 32'h0001_8603;
+  localparam logic [31:0] CONFIG_FAST         = 32'h0000_6F70;
+  localparam logic [31:0] CONFIG_SLOW         = 32'h0002_8107;
+  localparam logic [31:0] CONFIG_OPEN         = 32'h0000_0935;
+  localparam logic [31:0] CONFIG_HOLD_BOTH    = 32'h0031_4413;
+  localparam logic [31:0] CONFIG_HOLD_LEVELS  = 32'h0021_4413;
 
   // Loop bounds are variables so that the simulator keeps the loops rolled
   int lane_count = 8;
@@ -239,6 +245,8 @@ module egret_cdr_tb;
   int           random_until     = 0;
 
   real          phase_now        [8];
+  real          last_rise        [8];
+  real          next_rise        [8];
   int           edge_index       [8];
   int           word_cycle       [8];
   logic [199:0] word_levels      [8];
@@ -302,13 +310,15 @@ module egret_cdr_tb;
       .phy_phase        (phy_phase[L]),
       .phy_threshold    (phy_threshold[L]),
       .stream_offset    (stream_offset[L]),
-      .symbol_mode      (symbol_mode[L]),
+      .symbol_mode      ((quiet_hold[L] != 0) ? MODE_QUIET : symbol_mode[L]),
       .random_from      (random_from),
       .random_until     (random_until),
       .phase_target     (phase_target[L]),
       .phase_slew       (phase_slew[L]),
       .wander_amplitude (wander_amplitude[L]),
       .phase_now        (phase_now[L]),
+      .last_rise        (last_rise[L]),
+      .next_rise        (next_rise[L]),
       .edge_index       (edge_index[L]),
       .word_cycle       (word_cycle[L]),
       .word_levels      (word_levels[L]),
@@ -316,6 +326,19 @@ module egret_cdr_tb;
       .decision_errors  (decision_errors[L]),
       .optimum_codes    (optimum_codes[L]),
       .level_codes      (level_codes[L])
+    );
+
+    egret_loop_reference u_loops (
+      .lane                 (L),
+      .rclk                 (rclk[L]),
+      .rst_rclk_n           (rst_rclk_n[L]),
+      .phy_symbols          (phy_symbols[L]),
+      .phy_phase            (phy_phase[L]),
+      .phy_threshold        (phy_threshold[L]),
+      .config_now           (loop_config[L]),
+      .config_uncertain     (loop_uncertain[L]),
+      .phase_hold_uncertain (loop_hold_uncertain[L]),
+      .edges_checked        (loop_edges[L])
     );
 
     // Word record
@@ -379,6 +402,153 @@ module egret_cdr_tb;
       trace_edges++;
     end
   end
+
+  // ===========================================================================
+  // Loop references and the active configuration
+  // ===========================================================================
+
+  localparam int QUIET_RESET  = 1;
+  localparam int QUIET_CONFIG = 2;
+
+  // A lane sends the quiet word while its reset ends and while its active
+  // configuration may change, because the bench cannot know the edge at
+  // which either takes effect
+  int          quiet_hold          [8];
+  int          quiet_countdown     [8];
+  logic [17:0] loop_config         [8];
+  bit          loop_uncertain      [8];
+  bit          loop_hold_uncertain [8];
+  longint      loop_edges          [8];
+  bit          load_due            [8];
+  real         load_due_since      [8];
+  bit          load_unknown        [8];
+  logic [31:0] register_config     = CONFIG_DEFAULT;
+
+  initial begin
+    for (int lane = 0; lane < 8; lane++) begin
+      quiet_hold[lane]          = QUIET_RESET;
+      quiet_countdown[lane]     = 0;
+      loop_config[lane]         = packed_config(CONFIG_DEFAULT);
+      loop_uncertain[lane]      = 1'b0;
+      loop_hold_uncertain[lane] = 1'b0;
+      load_due[lane]            = 1'b0;
+      load_due_since[lane]      = 0.0;
+      load_unknown[lane]        = 1'b0;
+    end
+  end
+
+  // A raw reset changes at least 50 ps away from a rising edge of the lane's
+  // rclk, so that the bench and the design see the same edge first
+  task automatic wait_clear_of_rclk(input int lane);
+    while ($realtime - last_rise[lane] < 50.0 || (next_rise[lane] > $realtime && next_rise[lane] - $realtime < 50.0)) begin
+      #20;
+    end
+  endtask
+
+  task automatic lane_reset_on(input int lane);
+    wait_clear_of_rclk(lane);
+    quiet_hold[lane]          |= QUIET_RESET;
+    quiet_countdown[lane]      = 0;
+    monitor_phase[lane]        = 1'b0;
+    rst_rclk_n[lane]           = 1'b0;
+    loop_config[lane]          = packed_config(CONFIG_DEFAULT);
+    loop_uncertain[lane]       = 1'b0;
+    loop_hold_uncertain[lane]  = 1'b0;
+    load_due[lane]             = 1'b0;
+    load_unknown[lane]         = 1'b0;
+  endtask
+
+  // The top sends CONFIG to a lane that leaves reset, at an edge the bench
+  // cannot see, so the lane stays quiet until CONFIG_PENDING confirms the load
+  task automatic lane_reset_off(input int lane);
+    wait_clear_of_rclk(lane);
+    rst_rclk_n[lane]      = 1'b1;
+    quiet_countdown[lane] = 8;
+    if (packed_config(register_config) != loop_config[lane]) begin
+      quiet_hold[lane]          |= QUIET_CONFIG;
+      loop_uncertain[lane]       = 1'b1;
+      loop_hold_uncertain[lane]  = register_config[20] != loop_config[lane][16];
+      load_due[lane]             = 1'b1;
+      load_due_since[lane]       = $realtime;
+    end else begin
+      quiet_hold[lane]          &= ~QUIET_CONFIG;
+    end
+  endtask
+
+  // The quiet word goes on for eight edges after a reset ends
+  for (genvar L = 0; L < 8; L++) begin : gen_quiet
+    always @(posedge rclk[L]) begin
+      if (quiet_countdown[L] != 0 && rst_rclk_n[L] === 1'b1) begin
+        quiet_countdown[L]--;
+        if (quiet_countdown[L] == 0) begin
+          quiet_hold[L] &= ~QUIET_RESET;
+        end
+      end
+    end
+  end
+
+  // Every lane sends the quiet word long enough to fill its pipeline before a
+  // CONFIG write can reach it
+  task automatic quiet_for_config();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      quiet_hold[lane] |= QUIET_CONFIG;
+    end
+    #(9.0 * core_period);
+  endtask
+
+  task automatic note_config_write(input logic [31:0] value);
+    register_config = value;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (rst_rclk_n[lane] === 1'b1) begin
+        if ((quiet_hold[lane] & QUIET_CONFIG) == 0) begin
+          fail($sformatf("bench: CONFIG written while lane %0d is not quiet", lane));
+        end
+        loop_uncertain[lane]       = 1'b1;
+        loop_hold_uncertain[lane] |= value[20] != loop_config[lane][16];
+        load_due[lane]             = 1'b1;
+        load_due_since[lane]       = $realtime;
+        load_unknown[lane]         = 1'b0;
+      end
+    end
+  endtask
+
+  // A CONFIG_PENDING read that starts after a load fell due and shows the lane
+  // clear confirms that the lane runs the CONFIG register from then on
+  task automatic note_pending(input logic [7:0] pending, input real read_start);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (load_due[lane] && !load_unknown[lane] && !pending[lane] && read_start > load_due_since[lane] &&
+          rst_rclk_n[lane] === 1'b1) begin
+        load_due[lane]             = 1'b0;
+        loop_config[lane]          = packed_config(register_config);
+        loop_uncertain[lane]       = 1'b0;
+        loop_hold_uncertain[lane]  = 1'b0;
+        quiet_hold[lane]          &= ~QUIET_CONFIG;
+      end
+    end
+  endtask
+
+  // presetn lowers an open handshake, so a lane that was due a load may or may
+  // not have taken it, and CONFIG returns to its default
+  always @(negedge presetn) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (load_due[lane]) begin
+        load_unknown[lane] = 1'b1;
+      end
+    end
+    register_config = CONFIG_DEFAULT;
+  end
+
+  task automatic report_loop_references();
+    string text;
+    text = "";
+    for (int lane = 0; lane < lane_count; lane++) begin
+      text = {text, $sformatf(" %0d", loop_edges[lane])};
+      if (loop_edges[lane] == 0) begin
+        fail($sformatf("lane %0d pin loops never compared with the reference", lane));
+      end
+    end
+    $display("NOTE rclk edges compared with the reference loops, lanes 0 to 7:%s", text);
+  endtask
 
   // ===========================================================================
   // Scoreboard
@@ -735,12 +905,19 @@ module egret_cdr_tb;
     read_register(ADDR_LANE_STATUS + 12'(4 * lane), value);
   endtask
 
+  task automatic read_pending(output logic [31:0] pending);
+    real start;
+    start = $realtime;
+    read_pclk_register(ADDR_CONFIG_PENDING, pending);
+    note_pending(pending[7:0], start);
+  endtask
+
   task automatic wait_config_settled();
     logic [31:0] pending;
     int          polls;
     polls = 0;
     forever begin
-      read_pclk_register(ADDR_CONFIG_PENDING, pending);
+      read_pending(pending);
       if (pending == 32'd0) begin
         break;
       end
@@ -770,7 +947,37 @@ module egret_cdr_tb;
     end
   endtask
 
+  // Data checks pause while the lanes send the quiet word around a CONFIG
+  // write, and resume once real words reach the controller again
+  int config_pauses = 0;
+  bit saved_checking;
+  bit saved_continuous;
+
+  task automatic pause_for_config();
+    if (config_pauses == 0) begin
+      saved_checking    = check_enable;
+      saved_continuous  = expect_continuous;
+      expect_continuous = 1'b0;
+      check_enable      = 1'b0;
+    end
+    config_pauses++;
+    quiet_for_config();
+  endtask
+
+  task automatic resume_after_config();
+    config_pauses--;
+    if (config_pauses == 0) begin
+      wait_core_cycles(2 * depth + 8);
+      if (saved_checking) begin
+        resume_checks();
+      end
+      expect_continuous = saved_continuous;
+    end
+  endtask
+
   task automatic program_config(input logic [31:0] value);
+    pause_for_config();
+    note_config_write(value);
     write_register(ADDR_CONFIG, value);
     config_value = value;
     wait_config_settled();
@@ -780,6 +987,7 @@ module egret_cdr_tb;
         check_lane_config(lane, value, "configuration load");
       end
     end
+    resume_after_config();
   endtask
 
   task automatic read_counter(input int lane, input int pin, input int bin, output logic [31:0] value);
@@ -880,6 +1088,10 @@ module egret_cdr_tb;
       if (status[0] || !status[2]) begin
         fail($sformatf("alignment over too wide a spread did not fail: ALIGN_STATUS %08h", status));
       end
+      // A refused move leaves the fill legal, so no lane is flagged or dropped
+      if (status[15:8] != 8'hFF || status[23:16] != 8'h00) begin
+        fail($sformatf("failed alignment left lanes flagged or invalid: ALIGN_STATUS %08h", status));
+      end
       age_window_check = 1'b0;
       return;
     end
@@ -945,6 +1157,20 @@ module egret_cdr_tb;
 
   int decision_base [8];
 
+  // With equal pin phases every lane samples the same pin in a controller
+  // word, because each lane leaves reset at the same point of its stream
+  bit equal_pin_phase = 1'b0;
+  int pin_residue     = 0;
+
+  // Released early in the cycle after an edge of the chosen residue
+  task automatic release_at_pin_residue(input int lane);
+    while (((edge_index[lane] - stream_offset[lane] - pin_residue) % 10 + 10) % 10 != 0 ||
+           $realtime - last_rise[lane] < 100.0 || $realtime - last_rise[lane] > 500.0) begin
+      #50;
+    end
+    lane_reset_off(lane);
+  endtask
+
   task automatic bring_up(input bit trace_reset);
     int order [8];
     int swap;
@@ -969,14 +1195,16 @@ module egret_cdr_tb;
     rst_core_n = 1'b1;
     for (int k = 0; k < lane_count; k++) begin
       #(700 + bench_random() % 900);
-      if (!(trace_reset && order[k] == 0)) begin
-        rst_rclk_n[order[k]] = 1'b1;
+      if (equal_pin_phase) begin
+        release_at_pin_residue(order[k]);
+      end else if (!(trace_reset && order[k] == 0)) begin
+        lane_reset_off(order[k]);
       end
     end
     if (trace_reset) begin
       wait_lane_edges(0, 6);
       #(core_period / 3.0);
-      rst_rclk_n[0] = 1'b1;
+      lane_reset_off(0);
     end
 
     #30000;
@@ -1016,8 +1244,7 @@ module egret_cdr_tb;
   task automatic assert_lane_reset(input int lane);
     @(posedge clk_core);
     #(core_period * (0.05 + 0.9 * bench_fraction()));
-    monitor_phase[lane] = 1'b0;
-    rst_rclk_n[lane]    = 1'b0;
+    lane_reset_on(lane);
     reset_asserted_at   = $realtime;
     @(posedge clk_core);
     #(core_period / 4.0);
@@ -1031,7 +1258,7 @@ module egret_cdr_tb;
   task automatic release_lane_reset(input int lane);
     @(posedge pclk);
     #400;
-    rst_rclk_n[lane] = 1'b1;
+    lane_reset_off(lane);
     fork
       begin
         wait_lane_edges(lane, 12);
@@ -1090,6 +1317,15 @@ module egret_cdr_tb;
   // (c + pin_phase) mod 10. The rotation state advances on every valid word,
   // sampled or not, so the state met by the first sample (visit, kt, ke) is a
   // search variable as well.
+  function automatic void end_rotation(inout bit transitions, inout int kt, inout int ke);
+    if (transitions) begin
+      kt = (kt == 8) ? 0 : kt + 1;
+    end else begin
+      ke = (ke == 9) ? 0 : ke + 1;
+    end
+    transitions = !transitions;
+  endfunction
+
   task automatic replay_histogram(input int lane, input int first, input int last, input int pin_phase,
                                   input bit transitions_first, input int kt_first, input int ke_first,
                                   input int only_pin);
@@ -1100,6 +1336,7 @@ module egret_cdr_tb;
     int  slot;
     int  level_a;
     int  level_b;
+    int  c;
     for (int p = 0; p < pin_count; p++) begin
       for (int b = 0; b < bin_count; b++) begin
         expected[p][b] = 0;
@@ -1109,14 +1346,10 @@ module egret_cdr_tb;
     kt          = kt_first;
     ke          = ke_first;
     pin         = (first + pin_phase) % 10;
-    for (int c = first; c <= last; c++) begin
+    c           = first;
+    while (c <= last) begin
       if (pin == 0 && c != first) begin
-        if (transitions) begin
-          kt = (kt == 8) ? 0 : kt + 1;
-        end else begin
-          ke = (ke == 9) ? 0 : ke + 1;
-        end
-        transitions = !transitions;
+        end_rotation(transitions, kt, ke);
       end
       if (only_pin < 0 || only_pin == pin) begin
         slot = c & (RING - 1);
@@ -1129,7 +1362,18 @@ module egret_cdr_tb;
           expected[pin][16 + 2*level_a + int'(sent_errors[lane][slot][10*pin + ke])]++;
         end
       end
-      pin = (pin == 9) ? 0 : pin + 1;
+
+      // For one pin the words in between are skipped, and exactly one
+      // rotation ends on the way, at the next pin 0 word
+      if (only_pin == pin && c + 10 <= last) begin
+        if (pin != 0) begin
+          end_rotation(transitions, kt, ke);
+        end
+        c += 10;
+      end else begin
+        pin = (pin == 9) ? 0 : pin + 1;
+        c++;
+      end
     end
   endtask
 
@@ -1471,6 +1715,20 @@ module egret_cdr_tb;
     align_block(1'b0, expect_success);
   endtask
 
+  task automatic realign_offsets(input int offset [8], input bit expect_success);
+    check_enable = 1'b0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      stream_offset[lane] = offset[lane];
+    end
+    fork
+      begin
+        wait (mc_read_valid === 1'b0);
+        resume_checks();
+      end
+    join_none
+    align_block(1'b0, expect_success);
+  endtask
+
   task automatic check_end_ages(input int odd_lane);
     int half;
     half = depth / 2;
@@ -1486,6 +1744,7 @@ module egret_cdr_tb;
 
   task automatic run_range();
     int span;
+    int roles;
     for (int lane = 0; lane < lane_count; lane++) begin
       set_lane(lane, 0, 0.16 + 0.025 * lane, 0.04);
     end
@@ -1525,6 +1784,29 @@ module egret_cdr_tb;
       end
     end
 
+    // Every lane in turn needs each number of moves from none to
+    // EB_DEPTH/2 - 1, in each direction, while the others take the rest
+    roles = (depth - 1 < lane_count) ? depth - 1 : lane_count - 1;
+    for (int k = 0; k < roles; k++) begin
+      int offset [8];
+      int role   [8];
+      for (int lane = 0; lane < lane_count; lane++) begin
+        role[lane] = (lane + k) % roles - (roles - 1) / 2;
+      end
+      for (int lane = 0; lane < lane_count; lane++) begin
+        offset[lane] = role[lane] - role[0];
+      end
+      realign_offsets(offset, 1'b1);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (expected_moves[lane] != -role[lane]) begin
+          fail($sformatf("move sweep setup: lane %0d plans %0d moves, intended %0d", lane, expected_moves[lane], -role[lane]));
+        end
+      end
+      reset_age_statistics();
+      wait_core_cycles(100);
+      check_end_ages(7);
+    end
+
     // no training word: the search gives up
     random_traffic();
     wait (last_delivered >= random_from + 8);
@@ -1536,6 +1818,15 @@ module egret_cdr_tb;
     realign_spread(7, span + 1, 1'b0);
     wait_core_cycles(300);
     if (lock_count == 0 || locked) begin
+      fail("data delivered after a failed alignment");
+    end
+
+    // two cycles past the range, both ways: every lane needs one move more
+    // than allowed
+    realign_spread(7, span + 2, 1'b0);
+    realign_spread(7, -(span + 2), 1'b0);
+    wait_core_cycles(100);
+    if (locked) begin
       fail("data delivered after a failed alignment");
     end
 
@@ -1610,9 +1901,11 @@ module egret_cdr_tb;
     expect_continuous = 1'b0;
     assert_lane_reset(6);
     #20000;
+    pause_for_config();
+    note_config_write(CONFIG_A);
     write_register(ADDR_CONFIG, CONFIG_A);
     config_value = CONFIG_A;
-    read_pclk_register(ADDR_CONFIG_PENDING, pending);
+    read_pending(pending);
     if (pending[6] != 1'b1) begin
       fail($sformatf("CONFIG_PENDING %02h does not show the configuration due to lane 6 in reset", pending[7:0]));
     end
@@ -1626,6 +1919,7 @@ module egret_cdr_tb;
     release_lane_reset(6);
     wait_config_settled();
     check_lane_config(6, CONFIG_A, "lane 6 after its reset");
+    resume_after_config();
     await_realignment();
 
     // four CONFIG writes so far
@@ -1633,26 +1927,32 @@ module egret_cdr_tb;
     await_realignment();
 
     // back-to-back CONFIG writes: the second waits for the first handshakes
+    pause_for_config();
+    note_config_write(CONFIG_B);
     write_register(ADDR_CONFIG, CONFIG_B);
+    note_config_write(CONFIG_C);
     write_register(ADDR_CONFIG, CONFIG_C);
     config_value = CONFIG_C;
     wait_config_settled();
     for (int lane = 0; lane < lane_count; lane++) begin
       check_lane_config(lane, CONFIG_C, "back-to-back CONFIG writes");
     end
+    resume_after_config();
 
     // lane reset while its configuration handshake is open
+    pause_for_config();
+    note_config_write(CONFIG_DEFAULT);
     write_register(ADDR_CONFIG, CONFIG_DEFAULT);
     config_value = CONFIG_DEFAULT;
     #1500;
-    monitor_phase[4] = 1'b0;
-    rst_rclk_n[4]    = 1'b0;
+    lane_reset_on(4);
     #25000;
     release_lane_reset(4);
     wait_config_settled();
     for (int lane = 0; lane < lane_count; lane++) begin
       check_lane_config(lane, CONFIG_DEFAULT, "lane 4 reset during its configuration handshake");
     end
+    resume_after_config();
     await_realignment();
 
     lane_reset_event(7, 21000.0);
@@ -1679,8 +1979,7 @@ module egret_cdr_tb;
     expect_continuous = 1'b0;
     assert_lane_reset(2);
     #9000;
-    monitor_phase[6] = 1'b0;
-    rst_rclk_n[6]    = 1'b0;
+    lane_reset_on(6);
     #20000;
     release_lane_reset(2);
     #7000;
@@ -1698,7 +1997,7 @@ module egret_cdr_tb;
     int          polls;
     polls = 0;
     forever begin
-      read_pclk_register(ADDR_CONFIG_PENDING, pending);
+      read_pending(pending);
       if (!pending[lane]) break;
       polls++;
       if (polls > 200) fail($sformatf("lane %0d configuration handshake stays open", lane));
@@ -1882,6 +2181,8 @@ module egret_cdr_tb;
     end
 
     // presetn during a configuration handshake
+    pause_for_config();
+    note_config_write(CONFIG_B);
     fork
       begin
         @(posedge pclk);
@@ -1906,6 +2207,7 @@ module egret_cdr_tb;
       end
     end
     program_config(CONFIG_C);
+    resume_after_config();
 
     // presetn during a core-side handshake
     write_register(ADDR_HIST_INDEX, 32'h0000_0314);
@@ -1969,6 +2271,8 @@ module egret_cdr_tb;
     end
 
     // stored bits only
+    pause_for_config();
+    note_config_write(32'hFFFF_FFFF);
     write_register(ADDR_CONFIG, 32'hFFFF_FFFF);
     expect_register(ADDR_CONFIG, CONFIG_MASK, "CONFIG stored bits");
     max_phase_step = 4;
@@ -1984,7 +2288,23 @@ module egret_cdr_tb;
     expect_register(ADDR_HIST_CONTROL, 32'd0, "HIST_CONTROL stored bits");
     write_register(ADDR_HIST_INDEX, 32'hFFFF_FFFF);
     expect_register(ADDR_HIST_INDEX, 32'h0000_1FF7, "HIST_INDEX stored bits");
+
+    // a write changes its own register only
+    write_register(ADDR_HIST_INDEX, 32'h0000_0A35);
+    write_register(ADDR_ALIGN_CONTROL, 32'hFFFF_FFFC);
+    write_register(ADDR_HIST_CONTROL, 32'hFFFF_FFFC);
+    expect_register(ADDR_HIST_INDEX, 32'h0000_0A35, "HIST_INDEX after writes of other core registers");
+    write_register(ADDR_ALIGN_CONTROL, 32'd1);
+    write_register(ADDR_HIST_CONTROL, 32'd1);
+    write_register(ADDR_HIST_INDEX, 32'h0000_1FF4);
+    expect_register(ADDR_ALIGN_CONTROL, 32'd1, "ALIGN_CONTROL after writes of other core registers");
+    expect_register(ADDR_HIST_CONTROL, 32'd1, "HIST_CONTROL after writes of other core registers");
+    write_register(ADDR_ALIGN_CONTROL, 32'd0);
+    write_register(ADDR_HIST_CONTROL, 32'd0);
+    write_register(ADDR_HIST_INDEX, 32'hFFFF_FFFF);
+    expect_register(ADDR_HIST_INDEX, 32'h0000_1FF7, "HIST_INDEX rewritten");
     program_config(CONFIG_A);
+    resume_after_config();
     wait_core_cycles(64);
     max_phase_step = 1;
 
@@ -2032,23 +2352,25 @@ module egret_cdr_tb;
     expect_register(ADDR_HIST_DATA, 32'd0, "last counter");
 
     // lane in reset
-    rst_rclk_n[2]    = 1'b0;
-    monitor_phase[2] = 1'b0;
+    lane_reset_on(2);
     #40000;
     read_pclk_register(ADDR_RESET_STATUS, value);
     if (value != 32'h0000_0004) fail($sformatf("RESET_STATUS %08h with lane 2 in reset", value));
     write_register(ADDR_STATUS_SELECT, 32'd10);
     expect_error(1'b0, ADDR_LANE_STATUS + 12'd8, '0, 4'b0000, 1'b1, "lane 2 in reset");
     read_register(ADDR_LANE_STATUS + 12'd12, value);
+    pause_for_config();
+    note_config_write(CONFIG_B);
     write_register(ADDR_CONFIG, CONFIG_B);
     config_value = CONFIG_B;
-    read_pclk_register(ADDR_CONFIG_PENDING, value);
+    read_pending(value);
     if (!value[2]) fail($sformatf("CONFIG_PENDING %08h while lane 2 is in reset", value));
     release_lane_reset(2);
     wait_config_settled();
     for (int lane = 0; lane < lane_count; lane++) begin
       check_lane_config(lane, CONFIG_B, "lane 2 reset during a CONFIG write");
     end
+    resume_after_config();
 
     // core in reset
     rst_core_n = 1'b0;
@@ -2091,8 +2413,7 @@ module egret_cdr_tb;
         @(posedge pclk);
         @(posedge pclk);
         #300;
-        rst_rclk_n[lane]    = 1'b0;
-        monitor_phase[lane] = 1'b0;
+        lane_reset_on(lane);
       end
     join_none
     apb_transfer(1'b0, ADDR_LANE_STATUS + 12'(4 * lane), '0, '0, value, error);
@@ -2216,6 +2537,7 @@ module egret_cdr_tb;
     for (int lane = 0; lane < lane_count; lane++) begin
       set_lane(lane, offsets[lane], 0.14 + 0.035 * lane, 0.04);
     end
+    equal_pin_phase = 1'b1;
     bring_up(1'b0);
     wait_core_cycles(800);
     align_block(1'b1, 1'b1);
@@ -2276,6 +2598,24 @@ module egret_cdr_tb;
       if (value != 32'd0) fail($sformatf("lane %0d counter holds %0d after a clear", lane, value));
     end
 
+    // In every lane a counter read issued behind a clear returns 0, and the
+    // clear is over once the read has completed. Pin 9 lies at the end of the
+    // sweep.
+    write_register(ADDR_HIST_CONTROL, 32'd1);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      logic [31:0] earlier_count;
+      wait_core_cycles(150);
+      read_counter(lane, 9, 17 + lane % 7, earlier_count);
+      write_register(ADDR_HIST_CONTROL, 32'd3);
+      read_register(ADDR_HIST_DATA, value);
+      if (value != 32'd0) begin
+        fail($sformatf("lane %0d pin 9 bin %0d read behind a clear returns %0d, %0d before it", lane, 17 + lane % 7, value, earlier_count));
+      end
+      read_register(ADDR_HIST_STATUS, value);
+      if (value != 32'd0) fail($sformatf("lane %0d: HIST_STATUS %08h after a counter read queued behind a clear", lane, value));
+    end
+    write_register(ADDR_HIST_CONTROL, 32'd0);
+
     // A clear with sampling on: nothing is counted until the clear ends, and
     // every counter of lane 5 then matches a window that starts from zero.
     // The window also gives the delay from the write to the first sample.
@@ -2295,7 +2635,8 @@ module egret_cdr_tb;
     // The same clear timed so that the first word sampled after it carries
     // pin 9, the last of a rotation. Writes keep the pclk to clk_core phase of
     // the one above, which repeats every 8 pclk cycles, so the delay repeats.
-    // A lane's pin phase is shifted by moving its stream when no lane fits.
+    // The lanes share one pin phase, which a reset of every lane shifts when
+    // it does not fit.
     chosen = -1;
     for (int attempt = 0; attempt < 3 && chosen < 0; attempt++) begin
       for (int k = 0; k < 2 && chosen < 0; k++) begin
@@ -2309,18 +2650,20 @@ module egret_cdr_tb;
       end
       if (chosen < 0) begin
         shift = (4 - (last_delivered + clear_delay + lane_phase[5]) % 5 + 5) % 5;
-        shift = (shift > 2) ? shift - 5 : shift;
         expect_continuous = 1'b0;
-        check_enable      = 1'b0;
-        stream_offset[5] += shift;
-        lane_phase[5]     = (lane_phase[5] + shift + 10) % 10;
-        fork
-          begin
-            wait (mc_read_valid === 1'b0);
-            resume_checks();
-          end
-        join_none
-        align_block(1'b1, 1'b1);
+        for (int lane = 0; lane < lane_count; lane++) begin
+          lane_reset_on(lane);
+        end
+        #25000;
+        pin_residue -= shift;
+        for (int lane = 0; lane < lane_count; lane++) begin
+          release_at_pin_residue(lane);
+          lane_phase[lane] = (lane_phase[lane] + shift) % 10;
+        end
+        await_realignment();
+        for (int lane = 0; lane < lane_count; lane++) begin
+          monitor_phase[lane] = 1'b1;
+        end
         expect_continuous = 1'b1;
       end
     end
@@ -2331,12 +2674,34 @@ module egret_cdr_tb;
     write_register(ADDR_HIST_CONTROL, 32'd0);
     quiet_lanes(1'b1);
     read_all_counters(chosen);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (lane != chosen) begin
+        for (int b = 16; b < bin_count; b++) begin
+          read_counter(lane, 0, b, counters[lane][0][b]);
+        end
+      end
+    end
     quiet_lanes(1'b0);
     $display("NOTE lane %0d should sample word %0d, pin 9, first after the clear", chosen, issue_cycle + clear_delay);
     check_lane_histogram(chosen, issue_cycle + clear_delay - 2, issue_cycle + clear_delay + 2, 0);
     if ((match_start + lane_phase[chosen]) % 10 != 9) begin
       fail($sformatf("lane %0d: first word after the clear carries pin %0d, so pin 9 was not reached",
                      chosen, (match_start + lane_phase[chosen]) % 10));
+    end
+
+    // Every other lane sampled the same words from pin 9 on, starting with
+    // transitions at the first positions, so the error counters of its pin 0
+    // show whether the rotation ended after the first word
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (lane != chosen) begin
+        replay_histogram(lane, match_start, match_last, lane_phase[chosen], 1'b1, 0, 0, 0);
+        for (int b = 16; b < bin_count; b++) begin
+          if (counters[lane][0][b] != 32'(expected[0][b])) begin
+            fail($sformatf("lane %0d pin 0 bin %0d counts %0d after a clear that ends on pin 9, expected %0d",
+                           lane, b, counters[lane][0][b], expected[0][b]));
+          end
+        end
+      end
     end
     expect_continuous = 1'b0;
     check_decisions();
@@ -2405,6 +2770,46 @@ module egret_cdr_tb;
              status, lane_early, min_age[lane_early], max_age[lane_early]);
     if (max_age[lane_early] < real'(depth) - 1.56) begin
       fail("lane not back at the retard end after the realignment");
+    end
+
+    // Every lane past either end of the range, in two halves that then swap
+    // ends
+    for (int group = 0; group < 2; group++) begin
+      int         offset [8];
+      logic [7:0] late;
+      check_enable = 1'b0;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        drift_lane(lane, 0.2 + 0.01 * lane, 0.004);
+      end
+      for (int lane = 0; lane < lane_count; lane++) begin
+        wait_phase_settled(lane);
+      end
+      late = (group == 0) ? 8'h55 : 8'hAA;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (group == 0) begin
+          offset[lane] = late[lane] ? 0 : -(depth - 2);
+        end else begin
+          offset[lane] = late[lane] ? depth - 2 : 0;
+        end
+      end
+      realign_offsets(offset, 1'b1);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (expected_moves[lane] != (late[lane] ? -(depth / 2 - 1) : depth / 2 - 1)) begin
+          fail($sformatf("drift setup: lane %0d not at its end of the range", lane));
+        end
+      end
+      wait_core_cycles(100);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        drift_lane(lane, phase_target[lane] + (late[lane] ? 1.0 : -1.0), 0.003);
+      end
+      for (int lane = 0; lane < lane_count; lane++) begin
+        wait_phase_settled(lane);
+      end
+      wait_core_cycles(20);
+      read_register(ADDR_ALIGN_STATUS, status);
+      if (status[0] || status[15:8] != 8'h00 || status[23:16] != 8'hFF) begin
+        fail($sformatf("after every lane drifted past its end ALIGN_STATUS reads %08h", status));
+      end
     end
     check_decisions();
   endtask
@@ -2499,13 +2904,13 @@ module egret_cdr_tb;
       expect_continuous = 1'b0;
       @(posedge clk_core);
       #(core_period * (0.04 + 0.16 * k));
-      monitor_phase[3] = 1'b0;
-      rst_rclk_n[3]    = 1'b0;
+      lane_reset_on(3);
       @(posedge clk_core);
       #(core_period / 4.0);
       if (mc_read_valid !== 1'b0) fail($sformatf("mc_read_valid high after a lane 3 reset at phase step %0d", k));
       #(21000.0 + 3100.0 * k);
       release_lane_reset(3);
+      wait_config_settled();
       await_realignment();
       wait_core_cycles(100);
     end
@@ -2526,6 +2931,57 @@ module egret_cdr_tb;
     $display("TRACE_END");
     expect_register(ADDR_CONFIG, CONFIG_DEFAULT, "trace run");
     check_decisions();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stress: pin loops under arbitrary words
+  // ---------------------------------------------------------------------------
+
+  // The words follow no channel, so estimates, shadow codes and accumulators
+  // wander over their whole range and in any order, while the reference
+  // loops check every edge of every pin
+  task automatic stress_lanes(input int edges);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      symbol_mode[lane] = MODE_STRESS;
+    end
+    wait_lane_edges(0, edges);
+  endtask
+
+  task automatic run_stress();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_lane(lane, 0, 0.2 + 0.02 * lane, 0.02);
+    end
+    bring_up(1'b0);
+    wait_core_cycles(200);
+    check_decisions();
+    check_enable   = 1'b0;
+    max_phase_step = 64;
+
+    stress_lanes(900);
+    program_config(CONFIG_FAST);
+    stress_lanes(600);
+    program_config(CONFIG_SLOW);
+    stress_lanes(600);
+    program_config(CONFIG_OPEN);
+    stress_lanes(500);
+    program_config(CONFIG_HOLD_LEVELS);
+    stress_lanes(250);
+
+    // The phase hold is changed only while the integrals are zero, after a
+    // reset of every lane, because the edge at which it takes effect is not
+    // known
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_reset_on(lane);
+    end
+    #25000;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_reset_off(lane);
+    end
+    wait_config_settled();
+    program_config(CONFIG_HOLD_BOTH);
+    stress_lanes(250);
+    program_config(CONFIG_DEFAULT);
+    stress_lanes(400);
   endtask
 
   // ===========================================================================
@@ -2557,12 +3013,14 @@ module egret_cdr_tb;
       "review_age":   run_review_age();
       "review_reset": run_review_reset();
       "trace":        run_trace();
+      "stress":       run_stress();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     if (trace_active) begin
       trace_active = 1'b0;
       $display("TRACE_END");
     end
+    report_loop_references();
     if (!failed) begin
       $display("NOTE %0d words checked, %0d aligned starts", words_checked / 8, lock_count);
       $display("BENCH PASS");

@@ -23,6 +23,8 @@ module egret_phy_model (
   input  real           wander_amplitude,
 
   output real           phase_now,
+  output real           last_rise,
+  output real           next_rise,
   output int            edge_index,
   output int            word_cycle,
   output logic [199:0]  word_levels,
@@ -42,12 +44,14 @@ module egret_phy_model (
   localparam int  MODE_DATA      = 0;
   localparam int  MODE_QUIET     = 1;
   localparam int  MODE_INJECT    = 2;
+  localparam int  MODE_STRESS    = 3;
 
   localparam int  FIRST_EDGE     = 1000;
   localparam real ISI_GAIN       = 0.05;
   localparam int  ISI_SPAN       = 8;
   localparam real NOISE_SPAN     = 0.5;
   localparam int  OPTIMUM_SPAN   = 28;
+  localparam int  STRESS_EPOCH   = 96;
   localparam real PI             = 3.14159265358979;
 
   localparam int  BASE_LEVEL [4] = '{10, 26, 38, 54};
@@ -140,9 +144,10 @@ module egret_phy_model (
   // The wander amplitude follows its control slowly, so that no control
   // change can step the rclk period by more than the 1% allowed.
   initial begin
-    real next_rise;
     real last_phase;
     rclk          = 1'b0;
+    last_rise     = 0.0;
+    next_rise     = 0.0;
     phy_symbols   = '0;
     edge_index    = FIRST_EDGE - 1;
     wander_period = 2600.0 + 370.0 * lane;
@@ -171,6 +176,7 @@ module egret_phy_model (
       next_rise = core_origin + (real'(edge_index + 1 - FIRST_EDGE) + phase_now) * core_period;
       #(next_rise - $realtime);
       rclk       = 1'b1;
+      last_rise  = $realtime;
       edge_index = edge_index + 1;
       #(next_rise + core_period / 2.0 - $realtime);
       rclk = 1'b0;
@@ -264,6 +270,43 @@ module egret_phy_model (
       previous_levels = sent;
       previous_cycle  = cycle;
       word_cycle      = cycle;
+    end else if (symbol_mode == MODE_STRESS) begin
+      // Ideal and random thermometer codes, with error signs that steer each
+      // level code towards a target drawn afresh every epoch, so that the
+      // shadow codes take every spacing and order over the run
+      for (int p = 0; p < count; p++) begin
+        logic [63:0] draw;
+        int          target [4];
+        int          reference;
+        draw = lane_hash(64'h57e5_0000 ^ (64'(edge_index / STRESS_EPOCH) << 8) ^ 64'(p));
+        for (int l = 0; l < 4; l++) begin
+          target[l] = int'(draw[6*l +: 6]);
+        end
+        for (int k = 0; k < count; k++) begin
+          logic [63:0] bits;
+          int          drawn;
+          void'(noise_sample());
+          bits = noise_state;
+          if (bits[0]) begin
+            drawn = int'(bits[2:1]);
+            pin_symbols[4*k +: 3] = (drawn == 0) ? 3'b000 : (drawn == 1) ? 3'b001 : (drawn == 2) ? 3'b011 : 3'b111;
+          end else begin
+            pin_symbols[4*k +: 3] = bits[5:3];
+            drawn = int'(bits[3]) + int'(bits[4]) + int'(bits[5]);
+          end
+          reference = int'(phy_threshold[42*p + 18 + 6*drawn +: 6]);
+          if (target[drawn] == reference) begin
+            pin_symbols[4*k + 3] = bits[8];
+          end else begin
+            pin_symbols[4*k + 3] = target[drawn] > reference;
+          end
+        end
+        symbols[40*p +: 40] = pin_symbols;
+      end
+      decided        = '0;
+      errors         = '0;
+      word_cycle     = -1;
+      previous_cycle = -1;
     end else begin
       // Level 0 everywhere with alternating error signs keeps every vote and
       // level sum at zero. The injected pin 0 word gives a vote sum of -4.
