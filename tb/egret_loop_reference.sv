@@ -25,16 +25,15 @@ module egret_loop_reference (
   // Constants
   // ===========================================================================
 
-  localparam logic [17:0] CONFIG_DEFAULT   = {1'b0, 1'b0, 6'd20, 4'd4, 3'd1, 3'd3};
-  localparam int          LEVEL_RESET  [4] = '{512, 1536, 2560, 3584};
-  localparam int          SHADOW_RESET [4] = '{8, 24, 40, 56};
-  localparam int          NEUTRAL_HISTORY  = 6;
-  localparam int          QUIET_DEPTH      = 6;
-  localparam logic [399:0] QUIET_WORD      = quiet_word();
+  localparam logic [17:0]  CONFIG_DEFAULT   = {1'b0, 1'b0, 6'd20, 4'd4, 3'd1, 3'd3};
+  localparam int           LEVEL_RESET  [4] = '{512, 1536, 2560, 3584};
+  localparam int           SHADOW_RESET [4] = '{8, 24, 40, 56};
+  localparam int           NEUTRAL_HISTORY  = 6;
+  localparam int           QUIET_DEPTH      = 6;
+  localparam logic [399:0] QUIET_WORD       = quiet_word();
 
   // Loop bound kept in a variable so that the simulator keeps loops rolled
   int pins = 10;
-
 
   // ===========================================================================
   // State
