@@ -211,7 +211,11 @@ Access timing
 
 A pclk register completes in the second cycle of its access phase. An
 access to another domain completes when the acknowledge returns, or at once
-with PSLVERR when that domain is in reset. A LANE_STATUS read returns the
+with PSLVERR when that domain is in reset. A reset seen in pclk is asserted
+at once and released at the second pclk edge after the raw reset rises; an
+access whose access phase starts after that edge is accepted. The first
+access after presetn is released may take one cycle more, while the APB
+reset synchronizer releases. A LANE_STATUS read returns the
 snapshot taken on that access. A HIST_DATA read completes after any running
 clear.
 

@@ -145,6 +145,13 @@ Edge   Register loaded
 The registered PHY input reaches the registered phase code in 5 rclk cycles,
 within the limit of 6. The integral accumulator updates in one cycle.
 
+The input, decode and pipeline registers carry no reset. The loop state (I,
+P, the level estimates, the shadow copy and its counter, the previous
+symbol) takes its reset values, so words loaded up to four edges before the
+synchronized lane reset is released can still move the accumulators in the
+first edges after it. The shadow counter is held at 0 in reset and first
+counts at the third rclk edge after rst_rclk_n rises.
+
 Decoder
 -------
 
@@ -349,6 +356,11 @@ a reset of either side, which can only lower a request, therefore loads
 nothing. The acknowledge rises in the cycle after a load and falls when the
 synchronized request is low, so a request that loaded nothing is never
 acknowledged.
+
+A new configuration takes effect within three rclk edges of the rising
+request; with a constant configuration the outputs do not depend on that
+timing, and the testbench changes the configuration only while the PHY sends
+words that move no loop.
 
 Status is read one pin at a time. The top holds stat_select and raises
 stat_request. On a rising synchronized request the partition captures a
