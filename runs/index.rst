@@ -81,3 +81,23 @@ did not reach or measure that figure.
      - -
      - -
      - 4,928
+   * - `mutants-final <mutants-final.rst>`_
+     - 9650d19
+     - egret_cdr
+     - RTL mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `lane-cts-grt <lane-cts-grt.rst>`_
+     - 9650d19
+     - egret_lane
+     - global route
+     - +15.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - -
+     - -
