@@ -54,7 +54,8 @@ LANE_CHECK := openroad -python -no_splash -exit $(LANE_REPOSITORY)/scripts/check
 # =============================================================================
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan-swap lane-global-place \
-  lane-scan-stitch lane-place lane-check lane-clean
+  lane-scan-stitch lane-place lane-check lane-clean lane-cts lane-global-route \
+  lane-detail-route lane-final lane-gds lane-views
 
 lane-synth:        $(LANE_BUILD)/1_synth.v
 lane-floorplan:    $(LANE_BUILD)/2_floorplan.odb
@@ -63,6 +64,11 @@ lane-scan-swap:    $(LANE_BUILD)/4_scan_swap.odb
 lane-global-place: $(LANE_BUILD)/5_global_place.odb
 lane-scan-stitch:  $(LANE_BUILD)/6_scan_stitch.odb
 lane-place:        $(LANE_BUILD)/7_place.odb
+lane-cts:          $(LANE_BUILD)/8_cts.odb
+lane-global-route: $(LANE_BUILD)/9_global_route.odb
+lane-detail-route: $(LANE_BUILD)/10_detail_route.odb
+lane-final:        $(LANE_BUILD)/final.odb
+lane-gds:          $(LANE_BUILD)/final.gds
 
 # =============================================================================
 # Synthesis by ORFS
@@ -108,6 +114,56 @@ $(LANE_BUILD)/7_place.odb: $(LANE_BUILD)/6_scan_stitch.odb $(LANE_FLOW)/place.tc
 	$(LANE_CHECK) $@ || { rm -f $@; exit 1; }
 
 # =============================================================================
+# Clock trees, routing and views
+# =============================================================================
+
+LANE_BACK := $(LANE_COMMON) $(LANE_FLOW)/corners.tcl
+
+$(LANE_BUILD)/8_cts.odb: $(LANE_BUILD)/7_place.odb $(LANE_FLOW)/cts.tcl $(LANE_BACK)
+	$(call lane_stage,cts,8_cts)
+
+$(LANE_BUILD)/9_global_route.odb: $(LANE_BUILD)/8_cts.odb $(LANE_FLOW)/global_route.tcl $(LANE_BACK)
+	$(call lane_stage,global_route,9_global_route)
+
+$(LANE_BUILD)/10_detail_route.odb: $(LANE_BUILD)/9_global_route.odb $(LANE_FLOW)/detail_route.tcl $(LANE_BACK)
+	$(call lane_stage,detail_route,10_detail_route)
+
+# The DEF and the netlist are written with the final database
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/10_detail_route.odb $(LANE_FLOW)/final.tcl $(LANE_BACK)
+	$(call lane_stage,final,final)
+
+# KLayout streams the DEF with the platform's layer map, each cell kept as an
+# instance of its library GDS. The technology file names the LEFs relative to
+# the DEF's folder, so it is written there.
+LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LANE_LEFS     := $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(LANE_VT),$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+LANE_GDS      := $(foreach vt,$(LANE_VT),$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(LANE_BUILD)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD)
+	klayout -zz -rd design_name=egret_lane -rd in_def=$(LANE_BUILD)/final.def \
+	  -rd in_files="$(LANE_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(LANE_BUILD)/final.gds.partial -rd tech_file=$(LANE_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/logs/final_gds.log; exit 1; }
+	mv $(LANE_BUILD)/final.gds.partial $@
+
+# Abstract and Liberty views for the top, one session for each corner
+LANE_VIEWS := $(LANE_BUILD)/views/egret_lane.lef $(LANE_BUILD)/views/egret_lane_slow.lib \
+  $(LANE_BUILD)/views/egret_lane_typical.lib $(LANE_BUILD)/views/egret_lane_fast.lib
+
+$(LANE_VIEWS) &: $(LANE_BUILD)/final.odb $(LANE_FLOW)/views.tcl $(LANE_REPOSITORY)/sdc/egret_lane_func.sdc
+	mkdir -p $(LANE_BUILD)/views $(LANE_BUILD)/logs
+	for corner in slow typical fast; do \
+	  cd $(LANE_REPOSITORY) && $(LANE_ENVIRONMENT) LANE_CORNER=$$corner \
+	    $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_$$corner.log $(LANE_FLOW)/views.tcl || exit 1; \
+	done
+
+lane-views: $(LANE_VIEWS)
+
+# =============================================================================
 # Floorplan and scan targets held to the placed database
 # =============================================================================
 
@@ -116,4 +172,5 @@ lane-check: $(LANE_BUILD)/7_place.odb
 
 lane-clean:
 	rm -rf $(LANE_BUILD)/orfs $(LANE_BUILD)/*.odb $(LANE_BUILD)/1_synth.v \
-	  $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+	  $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/final.* $(LANE_BUILD)/klayout.lyt \
+	  $(LANE_BUILD)/views

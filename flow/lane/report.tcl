@@ -7,20 +7,38 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(LANE_STAGE)
 set mode  $::env(LANE_MODE)
-set stage_number [scan $stage %d]
+set stage_number [expr {$stage eq "final" ? 11 : [scan $stage %d]}]
+set tree_built [expr {$stage_number >= 8}]
+
+# From the clock trees on, hold is also reported at the fast corner
+if {$tree_built} {
+  source [file join [file dirname [info script]] corners.tcl]
+  load_fast_corner
+}
 
 open_stage $stage
+
+# With a tree the wires are counted before the SDC is read, since its port
+# delays refer to the registers' mean clock arrival
+if {$tree_built} {
+  set parasitics [load_parasitics $stage]
+  set ::clock_tree_built 1
+}
 read_constraints $mode
 
 file mkdir $build/reports
 utl::teeFileBegin $build/reports/$stage.$mode.rpt
-puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C)"
-
-if {[is_placed]} {
-  estimate_parasitics -placement
-  puts "Parasitics estimated from placement"
+if {$tree_built} {
+  puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C) and fast corner (FF, 0.77 V, 0 C)"
+  puts "Parasitics $parasitics, clocks propagated"
 } else {
-  puts "No placement yet: wires are not counted"
+  puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C)"
+  if {[is_placed]} {
+    estimate_parasitics -placement
+    puts "Parasitics estimated from placement"
+  } else {
+    puts "No placement yet: wires are not counted"
+  }
 }
 
 set block [ord::get_db_block]
@@ -225,6 +243,94 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # =============================================================================
+# Slack at each corner and the clock trees
+# =============================================================================
+
+if {$tree_built} {
+  puts ""
+  puts "Slack by corner (ps)"
+  puts [format "%-8s %9s %11s %9s %11s %11s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "functional"]
+  foreach scene {slow fast} {
+    set setup [scene_slack $scene max]
+    set hold  [scene_slack $scene min]
+
+    # In shift mode every scan flop takes SI, so hold on a flop's D pin or at an
+    # output only concerns a functional path. Those are shown apart: the
+    # clk_core tree, kept short for the top's trunk, launches them about 200 ps
+    # ahead of the rclk registers and of the scan_clk mean that the outputs use.
+    set scan_hold 1e30
+    set functional_hold 1e30
+    set functional_ends 0
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      set pin [$path_end pin]
+      set functional 0
+      if {$mode eq "shift"} {
+        if {[$path_end is_output_delay]} {
+          set functional 1
+        } elseif {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          set functional 1
+        }
+      }
+      if {$functional} {
+        set functional_hold [expr {min($functional_hold, $slack)}]
+        incr functional_ends
+      } else {
+        set scan_hold [expr {min($scan_hold, $slack)}]
+      }
+    }
+    puts [format "%-8s %9.1f %11.1f %9.1f %11.1f %11s" $scene $setup [scene_tns $scene max] \
+      $hold [scene_tns $scene min] [expr {$functional_ends ? [format %.1f $functional_hold] : "-"}]]
+    if {$setup < 0 || $scan_hold < 0} {
+      lappend failures [format "negative slack at the %s corner: setup %.1f ps, hold %.1f ps" $scene $setup $scan_hold]
+    }
+    if {$functional_ends} {
+      puts [format "Not met: hold on %d functional endpoints in shift mode, worst %.1f ps at the %s corner" \
+        $functional_ends $functional_hold $scene]
+    }
+  }
+
+  # Insertion delay is the mean of the early and late arrival at each register
+  # clock pin, as sign-off measures it. The budgets hold in functional mode.
+  array set latency_budget {rclk 350 clk_core 595}
+  array set skew_budget    {rclk 80 clk_core 100}
+  puts ""
+  puts "Clock trees at the register clock pins (ps)"
+  puts [format "%-10s %-6s %6s %8s %8s %8s %8s" clock corner sinks earliest mean latest skew]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [::clock_arrival::measure $name] name pins means
+    set slew 0.0
+    dict for {pin corners} $pins {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    foreach scene {slow fast} {
+      set times {}
+      dict for {pin corners} $pins {
+        lappend times [sta::time_sta_ui [dict get $corners $scene]]
+      }
+      set earliest [tcl::mathfunc::min {*}$times]
+      set latest   [tcl::mathfunc::max {*}$times]
+      set mean     [sta::time_sta_ui [dict get $means $scene]]
+      puts [format "%-10s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $name $scene [llength $times] \
+        $earliest $mean $latest [expr {$latest - $earliest}]]
+      if {$scene eq "slow" && [info exists latency_budget($name)]} {
+        if {$latest > $latency_budget($name)} {
+          lappend failures [format "%s reaches a register %.1f ps after its pin, over the %d ps budget" \
+            $name $latest $latency_budget($name)]
+        }
+        if {$latest - $earliest > $skew_budget($name)} {
+          lappend failures [format "%s skew %.1f ps, over the %d ps budget" \
+            $name [expr {$latest - $earliest}] $skew_budget($name)]
+        }
+      }
+    }
+    puts [format "%-10s worst clock pin slew %.1f ps (slow corner)" $name $slew]
+  }
+}
+
+# =============================================================================
 # Crossings
 # =============================================================================
 
@@ -255,20 +361,53 @@ foreach from $clocks {
 
 # The bits of each Gray pointer reach the first synchronizer stage within 120 ps
 # of one another: the latest arrival of any bit less the earliest of any other
+# Arrivals at a pin by corner: {corner {early late}} in ps
+proc corner_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $found $corner]} {
+          dict set found $corner [list $time $time]
+        }
+        lassign [dict get $found $corner] early late
+        if {$side eq "min"} {
+          set early [expr {min($early, $time)}]
+        } else {
+          set late [expr {max($late, $time)}]
+        }
+        dict set found $corner [list $early $late]
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
 if {$mode eq "func"} {
   puts ""
   puts "Gray pointer skew at the first synchronizer stage (ps)"
   foreach sync {u_elastic_buffer/u_write_pointer_sync u_elastic_buffer/u_read_pointer_sync} {
+    # One figure for each corner: arrivals of different corners never meet
     set late {}
     set early {}
     foreach pin [get_pins $sync/first_stage*/D] {
-      lappend late [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
-      lappend early [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]
+      dict for {corner times} [corner_arrivals $pin] {
+        dict lappend early $corner [lindex $times 0]
+        dict lappend late $corner [lindex $times 1]
+      }
     }
-    set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
-    puts [format "%-40s %7.1f" $sync $skew]
-    if {$skew > 120} {
-      lappend failures [format "Gray pointer bits at %s spread over %.1f ps, more than 120" $sync $skew]
+    dict for {corner times} $late {
+      set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}[dict get $early $corner]]}]
+      puts [format "%-40s %-6s %7.1f" $sync $corner $skew]
+      if {$skew > 120} {
+        lappend failures [format "Gray pointer bits at %s spread over %.1f ps at corner %s, more than 120" $sync $skew $corner]
+      }
     }
   }
 }

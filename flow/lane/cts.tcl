@@ -1,0 +1,198 @@
+# =============================================================================
+# cts.tcl
+# rclk and clk_core trees, then repair at both corners
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_fast_corner
+open_stage 7_place
+read_constraints func
+
+set block [ord::get_db_block]
+
+# Clock nets are routed on M4 to M6, mostly on M4 and M5
+set_wire_rc -clock -layers {M4 M5}
+
+# =============================================================================
+# clk_core tree
+# =============================================================================
+
+# The north band's registers get a two-level tree of their own: a root buffer
+# under the pin and one leaf buffer for each tile of equal sink count. The top
+# balances its trunk to this tree, so it is kept as short as it can be.
+set core_columns 4
+set core_rows    2
+set core_leaf    BUFx16f_ASAP7_75t_L
+set core_root    BUFx24_ASAP7_75t_L
+
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Places a buffer at x y (dbu) that drives the given pins from a new net
+proc add_clock_buffer {master_name name x y loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    set source [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+set core_sinks {}
+foreach iterm [[$block findNet clk_core] getITerms] {
+  lassign [sink_location $iterm] x y
+  lappend core_sinks [list $x $y $iterm]
+}
+
+set core_sinks [lsort -integer -index 0 $core_sinks]
+set sink_count [llength $core_sinks]
+set leaf_inputs {}
+set leaf 0
+for {set column 0} {$column < $core_columns} {incr column} {
+  set first [expr {$column * $sink_count / $core_columns}]
+  set last  [expr {($column + 1) * $sink_count / $core_columns - 1}]
+  set strip [lsort -integer -index 1 [lrange $core_sinks $first $last]]
+  set strip_count [llength $strip]
+  for {set row 0} {$row < $core_rows} {incr row} {
+    set tile [lrange $strip [expr {$row * $strip_count / $core_rows}] [expr {($row + 1) * $strip_count / $core_rows - 1}]]
+    set x 0
+    set y 0
+    set loads {}
+    foreach sink $tile {
+      lassign $sink sink_x sink_y iterm
+      incr x $sink_x
+      incr y $sink_y
+      lappend loads $iterm
+    }
+    set count [llength $tile]
+    set buffer [add_clock_buffer $core_leaf clk_core_leaf_$leaf [expr {$x / $count}] [expr {$y / $count}] $loads]
+    lappend leaf_inputs [$buffer findITerm A]
+    incr leaf
+  }
+}
+
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y  [expr {[[$block getCoreArea] yMax] - 2 * [$block getDefUnits] * 27 / 100}]
+add_clock_buffer $core_root clk_core_root $root_x $root_y $leaf_inputs
+utl::info FLW 940 "clk_core tree: root $core_root, $leaf leaves of $core_leaf over $sink_count sinks"
+
+# =============================================================================
+# rclk tree
+# =============================================================================
+
+# The buffer entries' gated clocks get their own subtrees, listed beside the
+# root so that the builder balances them against the ungated registers
+set rclk_nets rclk
+foreach net [$block getNets] {
+  if {[string match *entry_clk [$net getName]]} {
+    lappend rclk_nets [$net getName]
+  }
+}
+
+set rclk_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+clock_tree_synthesis \
+  -clk_nets [join $rclk_nets " "] \
+  -buf_list $rclk_buffers \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# The builder drives its trunk from the port, about 60 um of wire to the
+# centre of the sinks. A root buffer under the pin takes that load off the
+# top's driver, which saves about 40 ps of insertion delay.
+set pin_box [[lindex [[$block findBTerm rclk] getBPins] 0] getBBox]
+set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y  [expr {[[$block getCoreArea] yMin] + [$block getDefUnits] * 27 / 100}]
+add_clock_buffer BUFx24_ASAP7_75t_L rclk_root $root_x $root_y [[$block findNet rclk] getITerms]
+
+global_connect
+
+# =============================================================================
+# Gray pointer outputs
+# =============================================================================
+
+# A pointer flop whose output also starts a scan link drives that wire too,
+# which made one write pointer bit 45 ps late. The link gets a buffer beside
+# its flop, so that the bits reach their synchronizer within 120 ps of each other.
+foreach flop [get_cells {u_elastic_buffer/write_gray_falling* u_elastic_buffer/read_gray*}] {
+  set output [get_pins -of_objects $flop -filter "direction==output"]
+  set net [get_nets -of_objects $output]
+  set links {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend links $pin
+    }
+  }
+  if {[llength $links]} {
+    lassign [[sta::sta_to_db_inst $flop] getLocation] x y
+    set units [$block getDefUnits]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $links \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name scan_link_buffer
+  }
+}
+
+# =============================================================================
+# Constraints on the built tree
+# =============================================================================
+
+# With the tree in place the port delays count from the registers' mean
+# arrival, which the SDC finds once the flag is set
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints func
+
+puts "After the clock trees"
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 1
+}
+puts [format "Before repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
+  [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
+
+# =============================================================================
+# Timing repair at both corners
+# =============================================================================
+
+# scan_enable is left free, so that each scan input's path from the previous
+# flop is timed and gets its hold repair here, as it will be checked in shift
+unset_case_analysis [get_ports scan_enable]
+
+# Hold loses up to 13 ps between this estimate and the global routes, which
+# repair the rest. A margin of 20 ps here took 5,700 buffers, whose input-port
+# share overflowed the global routes under the PHY pins.
+repair_timing -setup -setup_margin 20 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 15 -verbose
+
+set_case_analysis 0 [get_ports scan_enable]
+
+# =============================================================================
+# Legal placement
+# =============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+
+estimate_parasitics -placement
+puts [format "After repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
+  [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
+
+save_stage 8_cts
