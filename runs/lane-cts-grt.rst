@@ -7,8 +7,8 @@ apart, with the clock wires' resistance and capacitance taken from the layers
 the trees use, then sourced the constraints again with the tree built and
 repaired setup and hold with the slow and fast corners loaded. Global routing
 followed. Figures from build/lane/reports/8_cts.func.rpt and
-9_global_route.func.rpt (flow/lane/cts.tcl and global_route.tcl, not yet
-committed with this record).
+9_global_route.func.rpt (flow/lane/cts.tcl and global_route.tcl at
+caf7aa3).
 
 Insertion delay and skew at global route, in ps:
 
