@@ -1,6 +1,6 @@
-=========================
+=======================
 Egret-CDR design review
-=========================
+=======================
 
 The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across

@@ -1,6 +1,6 @@
-=============================
+===========================
 Egret-CDR integration notes
-=============================
+===========================
 
 .. sectnum::
 

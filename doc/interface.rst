@@ -1,6 +1,6 @@
-=========================
+===================
 Egret-CDR interface
-=========================
+===================
 
 .. sectnum::
 
@@ -13,16 +13,16 @@ L = 0 to 7. Every port is a scalar or a packed vector.
 =================================  =====  =========  =============================================
 Port                               Dir    Clock      Description
 =================================  =====  =========  =============================================
-clk_core                           in               core clock, 1.125 GHz
+clk_core                           in     -          core clock, 1.125 GHz
 rst_core_n                         in     async      core reset, active low
-rclkL                              in               recovered clock of lane L, 1.125 GHz
+rclkL                              in     -          recovered clock of lane L, 1.125 GHz
 rst_rclkL_n                        in     async      lane L reset, active low
 phyL_symbols[399:0]                in     rclkL      ten symbols of ten pins
 phyL_phase[69:0]                   out    rclkL      phase code of each pin
 phyL_threshold[419:0]              out    rclkL      seven slicer codes of each pin
 mc_read_data[1599:0]               out    clk_core   aligned symbols of all lanes
 mc_read_valid                      out    clk_core   mc_read_data holds aligned data
-pclk                               in               APB clock, 200 MHz
+pclk                               in     -          APB clock, 200 MHz
 presetn                            in     async      APB reset, active low
 apb_paddr[11:0]                    in     pclk       byte address
 apb_psel, apb_penable, apb_pwrite  in     pclk       APB4 control
@@ -32,7 +32,7 @@ apb_pprot[2:0]                     in     pclk       protection type, accepted a
 apb_prdata[31:0]                   out    pclk       read data
 apb_pready                         out    pclk       access complete
 apb_pslverr                        out    pclk       access error
-scan_clk                           in               scan clock, 250 MHz, shift mode only
+scan_clk                           in     -          scan clock, 250 MHz, shift mode only
 scan_mode                          in     static     test mode: clock muxes and reset bypass
 scan_enable                        in     scan_clk   shift enable
 scan_in[19:0]                      in     scan_clk   chain inputs
@@ -69,10 +69,10 @@ package ``egret_pkg``.
 =========================================  =====  ========  ==========================================
 Port                                       Dir    Clock     Description
 =========================================  =====  ========  ==========================================
-rclk, rst_rclk_n                           in               recovered clock and raw reset
+rclk, rst_rclk_n                           in     -         recovered clock and raw reset
 phy_symbols[399:0]                         in     rclk      as at the top
 phy_phase[69:0], phy_threshold[419:0]      out    rclk      as at the top
-clk_core, rst_core_n                       in               core clock and raw reset
+clk_core, rst_core_n                       in     -         core clock and raw reset
 core_symbols[199:0]                        out    clk_core  decoded symbols of the word read
 core_error[9:0]                            out    clk_core  error signs of the sampled pin
 core_pin[3:0]                              out    clk_core  sampled pin, 0 to 9
@@ -90,8 +90,8 @@ stat_request                               in     async     status request
 stat_select[3:0]                           in     held      status item
 stat_ack                                   out    rclk      status acknowledge
 stat_data[31:0]                            out    held      status snapshot
-scan_mode, scan_enable                     in               test mode, shift enable
-scan_in[1:0], scan_out[1:0]                      scan_clk  chain 0 on the rclk tree, chain 1 on clk_core
+scan_mode, scan_enable                     in     -         test mode, shift enable
+scan_in[1:0], scan_out[1:0]                both   scan_clk  chain 0 on the rclk tree, chain 1 on clk_core
 =========================================  =====  ========  ==========================================
 
 The core outputs are registered in clk_core. core_move is sampled at every
@@ -148,23 +148,23 @@ The registers are listed below. Addresses are byte addresses; an access to
 an address not listed, a write to a read-only register, or a write whose
 apb_pstrb is not 4'b1111 completes with PSLVERR and changes nothing.
 
-=======  ===============  ======  ========  ======================================================
-Address  Name             Access  Domain    Reset
-=======  ===============  ======  ========  ======================================================
-0x000    ID               RO      pclk      0x454701nn, nn = EB_DEPTH
-0x004    CONFIG           RW      pclk      0x00014413 (kp 3, ki 1, step 4, span 20)
-0x008    CONFIG_PENDING   RO      pclk      0
-0x00C    RESET_STATUS     RO      pclk      follows the resets
-0x010    STATUS_SELECT    RW      pclk      0
-0x020+4L LANE_STATUS L    RO      rclkL     see stat_data
-0x040    ALIGN_CONTROL    RW      clk_core  0
-0x044    ALIGN_STATUS     RO      clk_core  0
-0x048    ALIGN_OFFSET     RO      clk_core  0
-0x050    HIST_CONTROL     RW      clk_core  0
-0x054    HIST_STATUS      RO      clk_core  1 while the clear after reset runs
-0x058    HIST_INDEX       RW      clk_core  0
-0x05C    HIST_DATA        RO      clk_core  counter at HIST_INDEX
-=======  ===============  ======  ========  ======================================================
+========  ===============  ======  ========  ======================================================
+Address   Name             Access  Domain    Reset
+========  ===============  ======  ========  ======================================================
+0x000     ID               RO      pclk      0x454701nn, nn = EB_DEPTH
+0x004     CONFIG           RW      pclk      0x00014413 (kp 3, ki 1, step 4, span 20)
+0x008     CONFIG_PENDING   RO      pclk      0
+0x00C     RESET_STATUS     RO      pclk      follows the resets
+0x010     STATUS_SELECT    RW      pclk      0
+0x020+4L  LANE_STATUS L    RO      rclkL     see stat_data
+0x040     ALIGN_CONTROL    RW      clk_core  0
+0x044     ALIGN_STATUS     RO      clk_core  0
+0x048     ALIGN_OFFSET     RO      clk_core  0
+0x050     HIST_CONTROL     RW      clk_core  0
+0x054     HIST_STATUS      RO      clk_core  1 while the clear after reset runs
+0x058     HIST_INDEX       RW      clk_core  0
+0x05C     HIST_DATA        RO      clk_core  counter at HIST_INDEX
+========  ===============  ======  ========  ======================================================
 
 Fields
 ------

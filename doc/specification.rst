@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Egret-CDR read clock-data tracking bank
-=====================================
+=======================================
 
 .. sectnum::
 
@@ -547,7 +547,7 @@ track capacity (18.2 tracks per um), about 65 um. The eight SRAMs (8.36 x
 33.6 um, all pins on the west edge on M4) stand in the left arm beside their
 histogram engines, so that they block no band track. The arm also holds
 egret_align, egret_read_port along its north edge and egret_apb along its
-west edge. mc_ pins leave the arm's north edge, APB and scan pins the west
+west edge. ``mc_*`` pins leave the arm's north edge, APB and scan pins the west
 edge, and clk_core enters at the east end of the arm's north edge.
 
 The outline is sized from the synthesized areas at 52% utilization over
@@ -588,7 +588,7 @@ PHY input to controller output           at most EB_DEPTH/2 + 6 core cycles at c
 Registered PHY input to phase code       at most 6 rclk cycles; planned 5
 Uncertainty                              setup 27 ps, hold 8 ps, every clock and mode
 On-chip variation                        5% early and late, cells and nets
-Port delays (func)                       PHY in and out 360 ps, mc_ out 445 ps, APB in and out
+Port delays (func)                       PHY in and out 360 ps, controller out 445 ps, APB in and out
                                          2.5 ns, against the mean clock arrival
 Pointer buses                            write pointer 300 ps, read pointer 700 ps to the first
                                          synchronizer stage; 120 ps bit to bit, SS and FF

@@ -1,6 +1,6 @@
-=====================================================
+===================================================
 bench-histogram-clear: rotation state after a clear
-=====================================================
+===================================================
 
 The histogram run of the testbench failed on the RTL of b85cfd5:
 

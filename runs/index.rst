@@ -92,12 +92,12 @@ did not reach or measure that figure.
      - -
      - -
    * - `lane-cts-grt <lane-cts-grt.rst>`_
-     - 9650d19
+     - caf7aa3
      - egret_lane
-     - global route
-     - +15.7
+     - detailed route
+     - +31.4
      - 0
-     - +10.1 (FF)
+     - +8.8 (FF)
      - 0
-     - -
+     - 0 (router)
      - -

@@ -1,6 +1,6 @@
-===============================================
+=============================================
 lane-place-depth8: the lane's first placement
-===============================================
+=============================================
 
 The lane's own stages (floorplan, grid, scan swap, global placement, scan
 stitch, placement) ran on the depth-8 netlist with 8 threads in 6 min 19 s.

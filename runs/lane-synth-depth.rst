@@ -1,18 +1,18 @@
-=========================================
+=============================================
 lane-synth-depth: first synthesis of the lane
-=========================================
+=============================================
 
 The partition was synthesized by ORFS at the slow corner (flow/lane/config.mk)
 first at EB_DEPTH 8, the planned depth, and again at 6. The figures below are
 from the synthesis report and the floorplan stage's count, which excludes
 nothing but fill.
 
-============  ===========  ====================  ========  ======
-EB_DEPTH      All cells    Logic without buffers  Flops    Area
-============  ===========  ====================  ========  ======
-8             39,718       37,171                 5,637    5,213
-6             38,984       36,504                 5,205    5,086
-============  ===========  ====================  ========  ======
+========  =========  =====================  =====  ==========
+EB_DEPTH  All cells  Logic without buffers  Flops  Area (um2)
+========  =========  =====================  =====  ==========
+8         39,718     37,171                 5,637  5,213
+6         38,984     36,504                 5,205  5,086
+========  =========  =====================  =====  ==========
 
 Both counts are far above the 26,000-cell estimate. The ten pin loops take
 3,200 to 3,400 cells each (the placed dump of the depth-6 run counts 32,993

@@ -1,6 +1,6 @@
-===========================================
+==============================================
 mutants-final: the bench meets the mutant bars
-===========================================
+==============================================
 
 After the first draw (run mutants-first) the bench gained an exact reference
 of the pin loops (tb/egret_loop_reference.sv), written from the

@@ -1,6 +1,6 @@
-==================================
+=====================================
 mutants-first: the bench's first draw
-==================================
+=====================================
 
 ``signoff run signoff/egret_cdr.toml --only mutants`` on 7fd6b84 took 897 s
 and failed both bars:

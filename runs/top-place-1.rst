@@ -15,7 +15,7 @@ the notch.
 Partitions are dark grey in the bottom bar, SRAMs dark grey in the left arm,
 each with its histogram engine (blue) beside its west-edge pins. The read
 port's band registers (orange) stand on the partitions' north edge and its
-1,601 output registers in the arm's top rows under the mc_ pins. Brown cells
+1,601 output registers in the arm's top rows under the ``mc_*`` pins. Brown cells
 are repair buffers, purple the port buffers; the red hatch is the notch.
 
 Outline, from build/top/2_floorplan.txt:
