@@ -60,6 +60,13 @@ proc load_parasitics {stage} {
     estimate_parasitics -global_routing
     return "estimated from the global routes"
   }
+  # The extraction reaches the timer only through a SPEF, read for each scene
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef [file join $::env(TMPDIR) lane_[pid].spef]
+  write_spef $spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+  file delete $spef
   return "extracted from the routed wires"
 }

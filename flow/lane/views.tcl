@@ -27,7 +27,13 @@ foreach vt $::env(LANE_VT) {
 }
 
 read_db $build/final.odb
+
+# The extraction reaches the timer through a SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join $::env(TMPDIR) lane_views_[pid].spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 # =============================================================================
 # Constraints

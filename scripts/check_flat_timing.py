@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_flat_timing.py
+# Flat timing of both levels, every mode and corner
+# =============================================================================
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+SCRIPT     = REPOSITORY / "scripts/check_flat_timing.tcl"
+
+
+class CheckError(Exception):
+    pass
+
+
+# =============================================================================
+# One session
+# =============================================================================
+
+def run_session(arguments, mode, corner, folder):
+    log = folder / f"{mode}_{corner}.log"
+    untested = folder / f"{mode}_{corner}.untested"
+    environment = dict(os.environ,
+                       FLAT_MODE=mode,
+                       FLAT_CORNER=corner,
+                       FLAT_LANE_NETLIST=str(arguments.lane_netlist),
+                       FLAT_TOP_NETLIST=str(arguments.top_netlist),
+                       FLAT_LANE_SPEF=arguments.lane_spef.format(corner=corner),
+                       FLAT_TOP_SPEF=arguments.top_spef.format(corner=corner),
+                       FLAT_IDEAL_CLOCKS="1" if arguments.ideal_clocks else "0",
+                       FLAT_UNTESTED=str(untested))
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", str(SCRIPT)]
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=arguments.timeout, cwd=REPOSITORY)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{mode} {corner}: sta timed out after {arguments.timeout} s, see {log}")
+    if result.returncode != 0:
+        errors = [line.strip() for line in open(log) if line.startswith("Error")]
+        raise CheckError(f"{mode} {corner}: sta ended with exit code {result.returncode}, see {log}: "
+                         f"{' '.join(errors[-3:])}")
+
+    session = {"slack": {}, "checked": {}, "untested": {}, "counts": {}}
+    finished = False
+    for number, line in enumerate(open(log), 1):
+        if not line.startswith("FLAT "):
+            continue
+        fields = line.split()
+        try:
+            if fields[1] == "slack" and len(fields) == 5:
+                session["slack"][(fields[2], fields[3])] = float(fields[4])
+            elif fields[1] == "checked" and len(fields) == 4:
+                session["checked"][fields[2]] = int(fields[3])
+            elif fields[1] == "untested" and len(fields) == 5:
+                session["untested"][(fields[2], fields[3])] = int(fields[4])
+            elif fields[1] == "done" and len(fields) == 2:
+                finished = True
+            elif len(fields) == 3:
+                session["counts"][fields[1]] = int(fields[2])
+            else:
+                raise ValueError
+        except ValueError:
+            raise CheckError(f"{log}:{number}: line not understood: {line.strip()}")
+    if not finished or not untested.is_file():
+        raise CheckError(f"{mode} {corner}: the session did not finish its reports, see {log}")
+    session["untested_names"] = {}
+    for line in untested.read_text().splitlines():
+        reason, name = line.split(" ", 1)
+        session["untested_names"][name] = reason
+    return session
+
+
+# =============================================================================
+# Check
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing of egret_cdr with every partition copy")
+    parser.add_argument("--lane-netlist", type=Path, required=True)
+    parser.add_argument("--top-netlist", type=Path, required=True)
+    parser.add_argument("--lane-spef", required=True, help="path with {corner} for SS or FF")
+    parser.add_argument("--top-spef", required=True, help="path with {corner} for SS or FF")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--ideal-clocks", action="store_true",
+                        help="for databases without clock trees; no verdict on clocks is then meaningful")
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+
+    if shutil.which("sta") is None:
+        raise CheckError("sta is not on PATH")
+    arguments.lane_netlist = arguments.lane_netlist.resolve()
+    arguments.top_netlist = arguments.top_netlist.resolve()
+    arguments.lane_spef = os.path.abspath(arguments.lane_spef)
+    arguments.top_spef = os.path.abspath(arguments.top_spef)
+    inputs = [arguments.lane_netlist, arguments.top_netlist]
+    for corner in arguments.corners:
+        inputs += [Path(arguments.lane_spef.format(corner=corner)), Path(arguments.top_spef.format(corner=corner))]
+    missing = [str(path) for path in inputs if not path.is_file()]
+    if missing:
+        raise CheckError(f"missing {' '.join(missing)}")
+
+    folder = arguments.out.resolve()
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+
+    sessions = {}
+    for corner in arguments.corners:
+        for mode in arguments.modes:
+            print(f"Timing {mode} at {corner}", flush=True)
+            sessions[(mode, corner)] = run_session(arguments, mode, corner, folder)
+
+    failures = []
+
+    # Worst slack of each path group
+    print()
+    print(f"{'mode':<6} {'corner':<6} {'group':<12} {'setup ps':>10} {'hold ps':>10}")
+    for (mode, corner), session in sessions.items():
+        groups = sorted({group for group, _ in session["slack"]})
+        for group in groups:
+            setup = session["slack"].get((group, "setup"))
+            hold = session["slack"].get((group, "hold"))
+            print(f"{mode:<6} {corner:<6} {group:<12} "
+                  f"{'-' if setup is None else f'{setup:.1f}':>10} {'-' if hold is None else f'{hold:.1f}':>10}")
+            for check, value in (("setup", setup), ("hold", hold)):
+                if value is not None and value < 0:
+                    failures.append(f"{mode} {corner}: {check} slack of {group} is {value:.1f} ps")
+
+    # Annotation and constraints
+    print()
+    print(f"{'mode':<6} {'corner':<6} {'lanes':>5} {'unannotated':>11} {'partial':>8} {'SDC warnings':>12} "
+          f"{'through pins':>12} {'lane exceptions':>15} {'left to top':>11}")
+    for (mode, corner), session in sessions.items():
+        counts = session["counts"]
+        names = ["lanes", "unannotated", "unloaded_unannotated", "partially_annotated", "sdc_warnings", "converted",
+                 "partition_exceptions", "partition_port_exceptions", "partition_warnings"]
+        for name in names:
+            if name not in counts:
+                raise CheckError(f"{mode} {corner}: the session reported no {name}")
+        print(f"{mode:<6} {corner:<6} {counts['lanes']:>5} {counts['unannotated']:>11} "
+              f"{counts['partially_annotated']:>8} {counts['sdc_warnings'] + counts['partition_warnings']:>12} "
+              f"{counts['converted']:>12} {counts['partition_exceptions']:>15} {counts['partition_port_exceptions']:>11}")
+        if counts["unannotated"]:
+            failures.append(f"{mode} {corner}: {counts['unannotated']} drivers carry no parasitics")
+        if counts["sdc_warnings"] or counts["partition_warnings"]:
+            failures.append(f"{mode} {corner}: the constraints gave "
+                            f"{counts['sdc_warnings'] + counts['partition_warnings']} warnings")
+
+    # Coverage of each mode, from its first corner
+    print()
+    print(f"{'mode':<6} {'group or domain':<16} {'checked':>8}  untested endpoints")
+    for mode in arguments.modes:
+        session = sessions[(mode, arguments.corners[0])]
+        for group, count in sorted(session["checked"].items()):
+            print(f"{mode:<6} {group:<16} {count:>8}")
+        for (domain, reason), count in sorted(session["untested"].items()):
+            print(f"{mode:<6} {domain:<16} {'':>8}  {count} {reason}")
+
+    # An endpoint may go unchecked in one mode only, where that mode's
+    # exceptions cut it, and must be checked in another
+    for corner in arguments.corners:
+        lists = [sessions[(mode, corner)]["untested_names"] for mode in arguments.modes]
+        never = [f"{name} is checked in no mode" for name in sorted(set.intersection(*(set(names) for names in lists)))]
+        for mode, names in zip(arguments.modes, lists):
+            never += sorted(f"{name} has no driver in {mode}" for name, reason in names.items() if reason == "unconnected")
+        for finding in never[:10]:
+            failures.append(f"{corner}: {finding}")
+        if len(never) > 10:
+            failures.append(f"{corner}: {len(never) - 10} more endpoints unchecked or undriven")
+
+    print()
+    for failure in failures:
+        print(f"FAIL: {failure}")
+
+    # Ideal clocks only test the check: slack and port budgets are not those of
+    # a built tree, so such a run never passes
+    if arguments.ideal_clocks:
+        print(f"FLAT TIMING NOT JUDGED: ideal clocks, {len(failures)} failures")
+        return 1
+    if failures:
+        print("FLAT TIMING FAIL")
+        return 1
+    print("FLAT TIMING PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"FLAT TIMING FAIL: {error}")
+        sys.exit(1)

@@ -1,0 +1,441 @@
+# =============================================================================
+# check_flat_timing.tcl
+# Flat timing of both levels in one mode and corner
+# =============================================================================
+
+set repository   [file normalize [file join [file dirname [info script]] ..]]
+set platform     $::env(FLOW_HOME)/platforms/asap7
+set mode         $::env(FLAT_MODE)
+set corner       $::env(FLAT_CORNER)
+set lane_netlist $::env(FLAT_LANE_NETLIST)
+set top_netlist  $::env(FLAT_TOP_NETLIST)
+set lane_spef    $::env(FLAT_LANE_SPEF)
+set top_spef     $::env(FLAT_TOP_SPEF)
+set sdc          $repository/sdc/egret_cdr_$mode.sdc
+set ideal        [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)}]
+
+foreach file [list $lane_netlist $top_netlist $lane_spef $top_spef $sdc] {
+  if {![file exists $file]} {
+    error "no file $file"
+  }
+}
+if {$corner ni {SS FF}} {
+  error "corner $corner is neither SS nor FF"
+}
+
+# =============================================================================
+# Design
+# =============================================================================
+
+# One corner in the session, every threshold flavour of it
+foreach vt {LVT RVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design egret_cdr
+
+set lanes {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "egret_lane"} {
+    lappend lanes [get_full_name $cell]
+  }
+}
+if {![llength $lanes]} {
+  error "$top_netlist places no egret_lane"
+}
+
+foreach lane $lanes {
+  read_spef -path $lane $lane_spef
+}
+read_spef $top_spef
+
+# A net that crosses into a partition carries two parasitic networks, the top's
+# and the partition's, and the timer joins neither to the other. Such drivers
+# count as partially annotated: the wire inside the partition is left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
+        -> unannotated listed partial]} {
+  error "report_parasitic_annotation gave no count of unannotated drivers"
+}
+
+# A driver whose net has no load, such as an unread input, needs no parasitics
+proc load_count {name} {
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } elseif {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    error "no pin or port $name, which report_parasitic_annotation names"
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction==output"]
+  return [expr {[llength $loads] + [llength $ports]}]
+}
+
+set names [split [string trim $listed] "\n"]
+if {[llength $names] != $unannotated} {
+  error "report_parasitic_annotation counts $unannotated unannotated drivers and lists [llength $names]"
+}
+set loaded_unannotated 0
+foreach name $names {
+  set name [string trim $name]
+  if {[load_count $name]} {
+    incr loaded_unannotated
+    puts "Unannotated driver with loads: $name"
+  }
+}
+puts "FLAT lanes [llength $lanes]"
+puts "FLAT unannotated $loaded_unannotated"
+puts "FLAT unloaded_unannotated [expr {$unannotated - $loaded_unannotated}]"
+puts "FLAT partially_annotated $partial"
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The top's exceptions that end on a partition pin would be dropped, because a
+# hierarchical pin is no endpoint in a flat netlist. They are read as passing
+# through that pin, which bounds the whole path into the partition.
+namespace eval flat {
+  variable converted 0
+}
+
+proc flat::hierarchical_pins {objects} {
+  set found 0
+  foreach object $objects {
+    if {[string match *_p_Pin $object] && [get_property $object is_hierarchical]} {
+      incr found
+    }
+  }
+  return $found
+}
+
+proc flat::exception {command arguments} {
+  set index [lsearch -exact $arguments -to]
+  if {$index >= 0} {
+    set objects [lindex $arguments [expr {$index + 1}]]
+    set found [flat::hierarchical_pins $objects]
+    if {$found && $found != [llength $objects]} {
+      error "$command mixes partition pins and endpoints after -to"
+    }
+    if {$found} {
+      lset arguments $index -through
+      incr flat::converted $found
+    }
+  }
+  eval [linsert $arguments 0 ::flat::original_$command]
+}
+
+# OpenSTA reads its caller's command as a list, so these wrappers call on
+# with eval and never with {*}
+foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+  rename ::$command ::flat::original_$command
+  proc ::$command {args} "flat::exception $command \$args"
+}
+
+# A built tree moves the port budgets to the registers' mean arrival
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
+sta::redirect_string_begin
+set failed [catch {source $sdc} message]
+set text [sta::redirect_string_end]
+puts $text
+if {$failed} {
+  error "$sdc: $message"
+}
+puts "FLAT sdc_warnings [regexp -all -line {^Warning} $text]"
+puts "FLAT converted $flat::converted"
+
+# =============================================================================
+# Partition exceptions
+# =============================================================================
+
+# The top's constraints know nothing of the crossings inside a partition, so
+# each copy takes the exceptions of the partition's own SDC. Those that name a
+# port are left out: the top bounds those paths from its side. Every other
+# command of that file is ignored, and one not listed stops the check.
+set partition_sdc $repository/sdc/egret_lane_$mode.sdc
+set partition_ignored {create_clock set_clock_uncertainty set_timing_derate set_case_analysis
+  set_driving_cell set_load set_input_delay set_output_delay all_inputs all_outputs all_clocks
+  source at_mean_arrival}
+
+proc flat::ignore {args} {
+  return ""
+}
+
+proc flat::partition_port {args} {
+  set markers {}
+  foreach pattern [lindex $args end] {
+    lappend markers partition_port:$pattern
+  }
+  return $markers
+}
+
+proc flat::partition_objects {command instance args} {
+  set patterns {}
+  foreach pattern [lindex $args end] {
+    lappend patterns $instance/$pattern
+  }
+  set objects [eval [linsert [lrange $args 0 end-1] 0 $command] [list $patterns]]
+  if {![llength $objects]} {
+    error "$command [lindex $args end] finds nothing in $instance"
+  }
+  return $objects
+}
+
+# A clock of the partition's SDC is the flat clock at the pins it is created on
+proc flat::partition_clock_define {args} {
+  variable clock_ports
+  set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
+  foreach marker [lindex $args end] {
+    dict lappend clock_ports $name [string map {partition_port: ""} $marker]
+  }
+  return ""
+}
+
+# Each exception invalidates the clocks found, so they are all found first
+proc flat::find_partition_clocks {lanes} {
+  variable clock_ports
+  variable lane_clocks
+  set lane_clocks [dict create]
+  foreach lane $lanes {
+    dict for {name ports} $clock_ports {
+      set found {}
+      foreach port $ports {
+        foreach pin [get_pins -of_objects [get_nets $lane/$port]] {
+          set clocks [get_property $pin clocks]
+          if {[llength $clocks]} {
+            foreach clock $clocks {
+              if {$clock ni $found} {
+                lappend found $clock
+              }
+            }
+            break
+          }
+        }
+      }
+      if {![llength $found]} {
+        error "no flat clock reaches the pins $ports of $lane"
+      }
+      dict set lane_clocks $lane $name $found
+    }
+  }
+}
+
+proc flat::partition_clocks {lane args} {
+  variable lane_clocks
+  set found {}
+  foreach name [lindex $args end] {
+    if {![dict exists $lane_clocks $lane $name]} {
+      error "the partition SDC asks for clock $name, which it does not create"
+    }
+    set found [concat $found [dict get $lane_clocks $lane $name]]
+  }
+  return $found
+}
+
+proc flat::partition_exception {command args} {
+  variable applied
+  variable skipped
+  if {[string match *partition_port:* $args]} {
+    incr skipped
+    return ""
+  }
+  incr applied
+  eval [linsert $args 0 ::flat::original_$command]
+}
+
+set file [open $partition_sdc]
+set partition_text [read $file]
+close $file
+
+# The file is read twice: once for its clocks, once for its exceptions
+proc flat::partition_reader {lane apply} {
+  set child [interp create]
+  foreach command $::partition_ignored {
+    $child alias $command flat::ignore
+  }
+  $child alias get_ports flat::partition_port
+  $child alias get_cells flat::partition_objects get_cells $lane
+  $child alias get_pins flat::partition_objects get_pins $lane
+  if {$apply} {
+    $child alias create_clock flat::ignore
+    $child alias get_clocks flat::partition_clocks $lane
+    foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+      $child alias $command flat::partition_exception $command
+    }
+  } else {
+    $child alias create_clock flat::partition_clock_define
+    foreach command {get_clocks set_max_delay set_min_delay set_false_path set_multicycle_path} {
+      $child alias $command flat::ignore
+    }
+  }
+  return $child
+}
+
+set flat::clock_ports [dict create]
+set flat::applied 0
+set flat::skipped 0
+sta::redirect_string_begin
+set failed [catch {
+  set child [flat::partition_reader [lindex $lanes 0] 0]
+  $child eval $partition_text
+  interp delete $child
+  flat::find_partition_clocks $lanes
+  foreach lane $lanes {
+    set child [flat::partition_reader $lane 1]
+    $child eval $partition_text
+    interp delete $child
+  }
+} message]
+set text [sta::redirect_string_end]
+puts $text
+if {$failed} {
+  error "$partition_sdc: $message"
+}
+puts "FLAT partition_warnings [regexp -all -line {^Warning} $text]"
+puts "FLAT partition_exceptions $flat::applied"
+puts "FLAT partition_port_exceptions $flat::skipped"
+
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Worst path per clock
+# =============================================================================
+
+sta::worst_slack_cmd max
+set groups [sta::path_group_names]
+
+foreach group $groups {
+  foreach {side check} {max setup min hold} {
+    set ends [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} {
+      puts [format "FLAT slack %s %s %.1f" [string map {" " _} $group] $check [sta::time_sta_ui [[lindex $ends 0] slack]]]
+      puts ""
+      puts "Worst $check path of $group, $mode, $corner"
+      report_checks -path_group [list $group] -path_delay $side -group_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    }
+  }
+}
+
+# =============================================================================
+# Coverage per clock group
+# =============================================================================
+
+# The clock at an endpoint's register, or "port"
+proc endpoint_domain {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+    if {[get_property $other is_register_clock]} {
+      set clocks [get_property $other clocks]
+      if {[llength $clocks]} {
+        return [get_name [lindex $clocks 0]]
+      }
+    }
+  }
+  return unclocked
+}
+
+# Held by a constant, on the pin or on every arc onward from it
+proc held_by_constant {pin} {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    return 1
+  }
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  set arcs 0
+  set blocked 0
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    incr arcs
+    if {[$edge is_disabled_constant]} {
+      incr blocked
+    }
+  }
+  $edges finish
+  return [expr {$arcs > 0 && $blocked == $arcs}]
+}
+
+# Whether a path that ends at the pin is checked there
+proc has_check {pin} {
+  if {[get_property $pin is_port]} {
+    return 1
+  }
+  foreach edge [get_timing_edges -to $pin] {
+    if {[$edge role] in {setup recovery "latch setup" "clock gating setup"}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc has_fanin {pin} {
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  set found [$edges has_next]
+  $edges finish
+  return $found
+}
+
+# Endpoints without a check in this mode go to a list, so that the driver can
+# require each to be checked in the other mode
+array set checked {}
+array set untested {}
+set untested_names {}
+foreach pin [sta::endpoints] {
+  set hit 0
+  foreach group $groups {
+    if {[sta::endpoint_slack $pin $group max] < 1e20} {
+      set hit 1
+      incr checked($group)
+    }
+  }
+  if {$hit} continue
+  set domain [endpoint_domain $pin]
+  if {[held_by_constant $pin]} {
+    set reason constant
+  } elseif {![has_fanin $pin]} {
+    set reason unconnected
+  } elseif {![has_check $pin]} {
+    set reason no_check
+  } else {
+    set reason unchecked
+  }
+  incr untested($domain,$reason)
+  if {$reason in {unconnected unchecked}} {
+    lappend untested_names "$reason [get_full_name $pin]"
+  }
+}
+
+foreach group $groups {
+  if {[info exists checked($group)]} {
+    puts "FLAT checked [string map {" " _} $group] $checked($group)"
+  }
+}
+foreach key [lsort [array names untested]] {
+  lassign [split $key ,] domain reason
+  puts "FLAT untested $domain $reason $untested($key)"
+}
+set file [open $::env(FLAT_UNTESTED) w]
+puts -nonewline $file [join $untested_names "\n"]
+close $file
+puts "FLAT done"

@@ -1,0 +1,226 @@
+# =============================================================================
+# check_targets_timing.tcl
+# Clock tree and Gray pointer figures at one corner
+# =============================================================================
+
+set repository [file normalize [file join [file dirname [info script]] ..]]
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set corner     $::env(TARGET_CORNER)
+set netlists   $::env(TARGET_NETLISTS)
+set top        $::env(TARGET_TOP)
+set spefs      $::env(TARGET_SPEFS)
+
+if {$corner ni {SS FF}} {
+  error "corner $corner is neither SS nor FF"
+}
+foreach file [concat $netlists [dict values $spefs]] {
+  if {![file exists $file]} {
+    error "no file $file"
+  }
+}
+
+# =============================================================================
+# Design
+# =============================================================================
+
+foreach vt {LVT RVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+link_design $top
+
+# Each SPEF goes to its instances, "" for the top itself
+set lanes {}
+if {$top eq "egret_lane"} {
+  set lanes [list ""]
+} else {
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "egret_lane"} {
+      lappend lanes "[get_full_name $cell]/"
+    }
+  }
+}
+dict for {level spef} $spefs {
+  if {$level eq "lane" && $top ne "egret_lane"} {
+    foreach lane $lanes {
+      read_spef -path [string trimright $lane /] $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# The level's own functional constraints give the clocks, the case analysis
+# that selects the functional clocks and the derates
+set ::clock_tree_built 1
+source $repository/sdc/${top}_func.sdc
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+
+# =============================================================================
+# Clock sinks
+# =============================================================================
+
+# The edge at which a register's clock pin acts, "" for none
+proc active_edge {vertex} {
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $active
+}
+
+# Register clock pins and the SRAMs' clock pins
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set edge [active_edge [lindex [$pin vertices] 0]]
+  if {$edge ne ""} {
+    lappend sinks [list $pin $edge]
+  }
+}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] ne "fakeregfile_128x64"} continue
+  foreach name {rclk wclk} {
+    lappend sinks [list [get_pins [get_full_name $cell]/$name] rise]
+  }
+}
+
+# The largest number of sinks on one net tells whether a tree was built
+array set net_sinks {}
+foreach sink $sinks {
+  set pin [lindex $sink 0]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  foreach clock [get_property $pin clocks] {
+    incr net_sinks([get_name $clock],$net)
+  }
+}
+array set largest {}
+foreach key [array names net_sinks] {
+  set clock [lindex [split $key ,] 0]
+  if {![info exists largest($clock)] || $net_sinks($key) > $largest($clock)} {
+    set largest($clock) $net_sinks($key)
+  }
+}
+set tree_built 1
+foreach clock [array names largest] {
+  if {$largest($clock) > $::env(TARGET_TREE_FANOUT)} {
+    set tree_built 0
+  }
+}
+
+# =============================================================================
+# Gray pointers
+# =============================================================================
+
+# Bound: the longest path from a pointer register's clock pin to its first
+# synchronizer stage, clock latency left out, found as the slack against a
+# bound of the same form as the partition's own. Skew: the latest arrival of
+# any bit at that stage less the earliest of any bit, launch clock skew
+# included. Both are taken with the constraints' derates. Without a tree the
+# clocks are left ideal here, since an unbuffered clock net says nothing.
+if {!$tree_built} {
+  unset_propagated_clock [all_clocks]
+}
+
+proc pointer_figures {lane kind launch capture limit} {
+  set cells [get_cells -quiet $lane$launch]
+  set pins [get_pins -quiet $lane$capture]
+  if {![llength $cells] || [llength $pins] != [llength $cells]} {
+    error "$lane: [llength $cells] $kind pointer registers and [llength $pins] first synchronizer stages"
+  }
+  set_max_delay $limit -ignore_clock_latency -from $cells -to $pins
+  set bound -1e30
+  foreach pin $pins {
+    set ends [find_timing_paths -from $cells -to $pin -path_delay max -group_path_count 1]
+    if {![llength $ends] || ![[lindex $ends 0] is_path_delay]} {
+      error "no bounded path from the $kind pointer to [get_full_name $pin]"
+    }
+    set bound [expr {max($bound, $limit - [sta::time_sta_ui [[lindex $ends 0] slack]])}]
+  }
+  set late {}
+  set early {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      lappend late [get_property $pin arrival_max_$edge]
+      lappend early [get_property $pin arrival_min_$edge]
+    }
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+  puts [format "TARGET pointer %s %s %d %.1f %.1f" [expr {$lane eq "" ? "lane" : [string trimright $lane /]}] \
+    $kind [llength $pins] $bound $skew]
+}
+
+foreach lane $lanes {
+  pointer_figures $lane write u_elastic_buffer/write_gray_falling* \
+    u_elastic_buffer/u_write_pointer_sync/first_stage*/D $::env(TARGET_WRITE_BOUND)
+  pointer_figures $lane read u_elastic_buffer/read_gray* \
+    u_elastic_buffer/u_read_pointer_sync/first_stage*/D $::env(TARGET_READ_BOUND)
+}
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+
+# Nominal delays: the derates of the constraints would count on-chip variation
+# into the tree's skew
+set_propagated_clock [all_clocks]
+unset_timing_derate
+sta::worst_slack_cmd max
+
+# The latest latency at a clock pin from each clock's source edge
+proc pin_latencies {pin edge} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator $edge max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} continue
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+    if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
+      dict set found $clock $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+array set latest {}
+array set earliest {}
+array set count {}
+foreach sink $sinks {
+  lassign $sink pin edge
+  dict for {clock time} [pin_latencies $pin $edge] {
+    set time [sta::time_sta_ui $time]
+    if {![info exists count($clock)]} {
+      set latest($clock) $time
+      set earliest($clock) $time
+      set count($clock) 0
+    }
+    set latest($clock) [expr {max($latest($clock), $time)}]
+    set earliest($clock) [expr {min($earliest($clock), $time)}]
+    incr count($clock)
+  }
+}
+
+foreach clock [array names count] {
+  if {![info exists largest($clock)]} {
+    error "clock $clock has sinks with a latency and none on a net"
+  }
+  puts [format "TARGET clock %s %d %.1f %.1f %d" $clock $count($clock) $latest($clock) \
+    [expr {$latest($clock) - $earliest($clock)}] $largest($clock)]
+}
+puts "TARGET tree $tree_built"
+puts "TARGET done"
