@@ -628,3 +628,8 @@ drift, each reset alone in mid-traffic with an access in the first cycle
 after it ends, APB errors, histogram reads and clears, and the cases of the
 design review. The reference model is checked against a trace of the
 testbench, cycle by cycle, for the pin loops of lane 0.
+
+Every flow stage reports, for each mode, how many timing endpoints of each
+clock are checked and how many are untested with the reason, and the worst
+path of each clock, as Timing Report Basics asks in its sections on
+report_analysis_coverage and on path groups.

@@ -185,6 +185,9 @@ foreach pin [sta::endpoints] {
   }
 }
 
+# Coverage per mode and the worst path per clock follow Timing Report Basics,
+# sections 4 (report_analysis_coverage) and 5 (path groups). OpenSTA has no
+# coverage report, so every endpoint is counted here as checked or untested.
 puts ""
 puts "Setup coverage by path group (endpoints)"
 puts [format "%-14s %9s %9s %9s" group checked met violated]
