@@ -145,10 +145,10 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb
 	  --output $(LANE_BUILD)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD)
 	klayout -zz -rd design_name=egret_lane -rd in_def=$(LANE_BUILD)/final.def \
 	  -rd in_files="$(LANE_GDS)" -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$(LANE_BUILD)/final.gds.partial -rd tech_file=$(LANE_BUILD)/klayout.lyt \
+	  -rd out_file=$(LANE_BUILD)/final.partial.gds -rd tech_file=$(LANE_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(LANE_BUILD)/logs/final_gds.log; exit 1; }
-	mv $(LANE_BUILD)/final.gds.partial $@
+	mv $(LANE_BUILD)/final.partial.gds $@
 
 # Abstract and Liberty views for the top, one session for each corner
 LANE_VIEWS := $(LANE_BUILD)/views/egret_lane.lef $(LANE_BUILD)/views/egret_lane_slow.lib \

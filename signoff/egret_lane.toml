@@ -89,3 +89,46 @@ hold   = { scan_enable = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained after placement"
+
+# -----------------------------------------------------------------------------
+# Crossings between rclk, clk_core and the top's pclk side
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.write_gray_falling", "u_elastic_buffer.read_gray"]
+reason = "Gray-coded buffer pointers that step at most once a cycle, each bit through a two-stage synchronizer, the write pointer launched half an rclk cycle after the write (specification, Elastic buffer)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.advance_request", "u_elastic_buffer.advance_ack"]
+reason = "request and acknowledge of the advance handshake, four-phase, each level held until the other side has answered (specification, Moves)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_request", "stat_request"]
+to     = ["u_cfg_request_sync.first_stage", "u_stat_request_sync.first_stage"]
+reason = "configuration and status requests of four-phase handshakes from the top's pclk side (specification, Configuration and status)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_rclk_n", "rst_core_n"]
+reason = "raw resets, asserted asynchronously and released through a two-stage reset synchronizer in each domain that uses them (specification, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic_buffer.entry_slot[*].entry"]
+to     = ["u_elastic_buffer.read_symbols", "u_elastic_buffer.read_errors", "u_elastic_buffer.read_pin"]
+reason = "buffer entries, read through the read multiplexer only once the synchronized write pointer shows them written, and not written again before they are read (specification, Entry age)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_phase_gain", "cfg_integral_gain", "cfg_level_step", "cfg_span", "cfg_phase_hold", "cfg_level_hold"]
+to     = ["cfg_staged"]
+reason = "configuration held by the top from before its request rises until the acknowledge, loaded only on a rising synchronized request (specification, Configuration and status)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["stat_select"]
+to     = ["stat_data"]
+reason = "status item held by the top while its request is high, captured only on a rising synchronized request (specification, Configuration and status)"

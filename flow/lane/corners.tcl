@@ -1,6 +1,6 @@
 # =============================================================================
 # corners.tcl
-# Fast-corner Liberty beside the slow one, as two scenes
+# Fast corner, slack by corner and parasitics after the tree
 # =============================================================================
 
 # common.tcl reads the slow corner alone. The fast files are read after it and

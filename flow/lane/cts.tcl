@@ -32,13 +32,15 @@ proc sink_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Places a buffer at x y (dbu) that drives the given pins from a new net
-proc add_clock_buffer {master_name name x y loads} {
+# Places a buffer at x y (dbu) that drives the given pins over a new net. The
+# net's name must differ from the buffer's: a SPEF node or a Verilog wire of
+# the same name as an instance is read as that instance.
+proc add_clock_buffer {master_name name net_name x y loads} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
   foreach iterm $loads {
     set source [$iterm getNet]
@@ -50,12 +52,14 @@ proc add_clock_buffer {master_name name x y loads} {
   return $buffer
 }
 
+# Sinks and their places
 set core_sinks {}
 foreach iterm [[$block findNet clk_core] getITerms] {
   lassign [sink_location $iterm] x y
   lappend core_sinks [list $x $y $iterm]
 }
 
+# Leaves: columns west to east, each split into rows south to north
 set core_sinks [lsort -integer -index 0 $core_sinks]
 set sink_count [llength $core_sinks]
 set leaf_inputs {}
@@ -77,16 +81,18 @@ for {set column 0} {$column < $core_columns} {incr column} {
       lappend loads $iterm
     }
     set count [llength $tile]
-    set buffer [add_clock_buffer $core_leaf clk_core_leaf_$leaf [expr {$x / $count}] [expr {$y / $count}] $loads]
+    set buffer [add_clock_buffer $core_leaf clk_core_leaf_$leaf clk_core_branch_$leaf \
+      [expr {$x / $count}] [expr {$y / $count}] $loads]
     lappend leaf_inputs [$buffer findITerm A]
     incr leaf
   }
 }
 
+# Root under the pin
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y  [expr {[[$block getCoreArea] yMax] - 2 * [$block getDefUnits] * 27 / 100}]
-add_clock_buffer $core_root clk_core_root $root_x $root_y $leaf_inputs
+add_clock_buffer $core_root clk_core_root clk_core_trunk $root_x $root_y $leaf_inputs
 utl::info FLW 940 "clk_core tree: root $core_root, $leaf leaves of $core_leaf over $sink_count sinks"
 
 # =============================================================================
@@ -119,7 +125,7 @@ clock_tree_synthesis \
 set pin_box [[lindex [[$block findBTerm rclk] getBPins] 0] getBBox]
 set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y  [expr {[[$block getCoreArea] yMin] + [$block getDefUnits] * 27 / 100}]
-add_clock_buffer BUFx24_ASAP7_75t_L rclk_root $root_x $root_y [[$block findNet rclk] getITerms]
+add_clock_buffer BUFx24_ASAP7_75t_L rclk_root rclk_trunk $root_x $root_y [[$block findNet rclk] getITerms]
 
 global_connect
 

@@ -85,6 +85,7 @@ set flops 0
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
   if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_WELLTAP"} continue
   set name [$master getName]
@@ -98,7 +99,7 @@ set core_area [expr {[$core dx] * [$core dy] / 1e6}]
 puts ""
 puts [format "Cells %d (logic without buffers and ties %d, buffers %d, ties %d, flops %d)" \
   $cells [expr {$cells - $buffers - $ties}] $buffers $ties $flops]
-puts [format "Area of cells and taps %.1f um2 over a core of %.1f um2: utilization %.1f%%" \
+puts [format "Area of cells and taps (fill left out) %.1f um2 over a core of %.1f um2: utilization %.1f%%" \
   $area $core_area [expr {100.0 * $area / $core_area}]]
 
 # =============================================================================
@@ -259,7 +260,7 @@ if {$tree_built} {
 
     # In shift mode every scan flop takes SI, so hold on a flop's D pin or at an
     # output only concerns a functional path. Those are shown apart: the
-    # clk_core tree, kept short for the top's trunk, launches them about 200 ps
+    # clk_core tree, kept short for the top's trunk, launches them about 170 ps
     # ahead of the rclk registers and of the scan_clk mean that the outputs use.
     set scan_hold 1e30
     set functional_hold 1e30
