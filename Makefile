@@ -10,9 +10,11 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 include flow/top.mk
+include scripts/checks.mk
+include scripts/coverage.mk
 
 .PHONY: all test test-model test-function test-lane-flow test-early-lane \
-  test-early-top model-check place pictures clean
+  test-early-top model-check place pictures clean signoff signoff-lane signoff-top
 
 all: place
 
@@ -20,7 +22,7 @@ all: place
 # Tests run by CI
 # =============================================================================
 
-test: test-model test-function model-check test-lane-flow test-early-lane test-early-top
+test: test-model test-function test-coverage model-check test-lane-flow test-early-lane test-early-top
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -41,9 +43,45 @@ test-early-lane: lane-place
 
 # The top's paths into the partitions are judged with the views written from
 # the placed partition
-test-early-top: top-synth top-views
-	signoff run signoff/egret_cdr.toml --early build/top/1_synth.v -D lane_views=build/top/views \
+test-early-top: top-synth top-early-views
+	signoff run signoff/egret_cdr.toml --early build/top/1_synth.v -D lane_views=build/top/early_views \
 	  --out build/signoff/egret_cdr.early
+
+# =============================================================================
+# Sign-off of both levels
+# =============================================================================
+
+# Every level is built to GDS, signed off, then held to the own checks. A
+# failing step doesn't stop the next: the verdict at the end weighs them all
+# against signoff/pending. A level's run is repeated only when its inputs
+# change.
+OWN_CHECKS := xprop scan-lane scan-top flat-timing targets
+
+SIGNOFF_INPUTS := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/pending) design.json \
+  designs/egret_lane.json signoff/pending
+
+build/signoff/egret_lane/report.json: $(LANE_BUILD)/final.gds $(LANE_VIEWS) $(LANE_SDC) \
+  signoff/egret_lane.toml signoff/egret_lane.limits.toml $(SIGNOFF_INPUTS)
+	signoff run signoff/egret_lane.toml --out build/signoff/egret_lane -j $(THREADS) || true
+
+build/signoff/egret_cdr/report.json: $(TOP_BUILD)/final.gds $(TOP_SDC) build/signoff/egret_lane/report.json \
+  signoff/egret_cdr.toml signoff/egret_cdr.limits.toml $(SIGNOFF_INPUTS)
+	signoff run signoff/egret_cdr.toml --out build/signoff/egret_cdr -j $(THREADS) || true
+
+signoff-lane: build/signoff/egret_lane/report.json
+
+signoff-top: build/signoff/egret_cdr/report.json
+
+signoff: signoff-lane signoff-top
+	mkdir -p $(CHECK_BUILD)
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check; \
+	  echo $$? > $(CHECK_BUILD)/$$check.status; \
+	done
+	$(PYTHON) scripts/signoff_verdict.py --pending signoff/pending \
+	  --level egret_lane=build/signoff/egret_lane/report.json \
+	  --level egret_cdr=build/signoff/egret_cdr/report.json \
+	  $(foreach check,$(OWN_CHECKS),--check $(check)=$(CHECK_BUILD)/$(check).status)
 
 # =============================================================================
 # Layout

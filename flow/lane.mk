@@ -45,7 +45,9 @@ define lane_stage
 	  || { rm -f $(LANE_BUILD)/$(2).odb; exit 1; }
 endef
 
-LANE_COMMON := $(LANE_FLOW)/common.tcl $(LANE_FLOW)/report.tcl $(LANE_SDC)
+# The stages optimize in functional mode only. The shift constraints feed the
+# stage reports and sign-off, so a change to them rebuilds no database.
+LANE_COMMON := $(LANE_FLOW)/common.tcl $(LANE_FLOW)/report.tcl $(LANE_REPOSITORY)/sdc/egret_lane_func.sdc
 
 LANE_CHECK := openroad -python -no_splash -exit $(LANE_REPOSITORY)/scripts/check_floorplan.py
 

@@ -30,10 +30,18 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 TOP_RTL := $(wildcard $(TOP_REPOSITORY)/rtl/*.sv)
 TOP_SDC := $(TOP_REPOSITORY)/sdc/egret_cdr_func.sdc $(TOP_REPOSITORY)/sdc/egret_cdr_shift.sdc
 
-# Views of the partition, written from its placed database
-TOP_LANE_DATABASE ?= $(LANE_BUILD)/7_place.odb
-TOP_LANE_VIEWS    ?= $(TOP_BUILD)/views
-TOP_VIEWS         := $(TOP_LANE_VIEWS)/egret_lane.lef $(TOP_LANE_VIEWS)/egret_lane_slow.lib
+# Views and GDS of the routed partition, made by the partition's own rules.
+# Either can point at a copy, so that make leaves the partition alone.
+TOP_LANE_VIEWS ?= $(LANE_BUILD)/views
+TOP_LANE_GDS   ?= $(LANE_BUILD)/final.gds
+TOP_VIEWS      := $(TOP_LANE_VIEWS)/egret_lane.lef $(TOP_LANE_VIEWS)/egret_lane_slow.lib \
+  $(TOP_LANE_VIEWS)/egret_lane_typical.lib $(TOP_LANE_VIEWS)/egret_lane_fast.lib
+
+# Early views from the placed partition, for checks that run before it is routed
+TOP_EARLY_DATABASE ?= $(LANE_BUILD)/7_place.odb
+TOP_EARLY_VIEWS    := $(TOP_BUILD)/early_views
+TOP_EARLY          := $(TOP_EARLY_VIEWS)/egret_lane.lef $(TOP_EARLY_VIEWS)/egret_lane_slow.lib \
+  $(TOP_EARLY_VIEWS)/egret_lane_typical.lib $(TOP_EARLY_VIEWS)/egret_lane_fast.lib
 
 TOP_ENVIRONMENT := TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
   TOP_VT='$(TOP_VT)' TOP_DONT_USE='$(TOP_DONT_USE)' TMPDIR=/tmp
@@ -60,17 +68,22 @@ TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_VIE
 # Targets
 # =============================================================================
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-scan-swap top-global-place \
-  top-scan-stitch top-place top-clean
+.PHONY: top-synth top-early-views top-floorplan top-pdn top-scan-swap top-global-place \
+  top-scan-stitch top-place top-cts top-global-route top-detail-route top-final top-gds top-clean
 
 top-synth:        $(TOP_BUILD)/1_synth.v
-top-views:        $(TOP_VIEWS)
+top-early-views:  $(TOP_EARLY)
 top-floorplan:    $(TOP_BUILD)/2_floorplan.odb
 top-pdn:          $(TOP_BUILD)/3_pdn.odb
 top-scan-swap:    $(TOP_BUILD)/4_scan_swap.odb
 top-global-place: $(TOP_BUILD)/5_global_place.odb
 top-scan-stitch:  $(TOP_BUILD)/6_scan_stitch.odb
 top-place:        $(TOP_BUILD)/7_place.odb
+top-cts:          $(TOP_BUILD)/8_cts.odb
+top-global-route: $(TOP_BUILD)/9_global_route.odb
+top-detail-route: $(TOP_BUILD)/10_detail_route.odb
+top-final:        $(TOP_BUILD)/final.odb
+top-gds:          $(TOP_BUILD)/final.gds
 
 # =============================================================================
 # Synthesis by ORFS
@@ -94,18 +107,17 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_REPOSITORY)/sdc/e
 	  $(TOP_ORFS_RESULTS)/1_2_yosys.v > $@
 
 # =============================================================================
-# Views of the partition
+# Early views of the placed partition
 # =============================================================================
 
 # One session for each corner: with several loaded, every view would take the
 # slow corner's clock-to-output
-$(TOP_LANE_VIEWS)/egret_lane.lef $(TOP_LANE_VIEWS)/egret_lane_slow.lib &: $(TOP_LANE_DATABASE) $(TOP_FLOW)/lane_views.tcl \
-  $(TOP_REPOSITORY)/sdc/egret_lane_func.sdc
-	mkdir -p $(TOP_BUILD)/logs $(TOP_LANE_VIEWS)
+$(TOP_EARLY) &: $(TOP_EARLY_DATABASE) $(TOP_FLOW)/lane_views.tcl $(TOP_REPOSITORY)/sdc/egret_lane_func.sdc
+	mkdir -p $(TOP_BUILD)/logs $(TOP_EARLY_VIEWS)
 	for corner in slow fast typical; do \
-	  cd $(TOP_REPOSITORY) && $(TOP_ENVIRONMENT) $(LANE_ENVIRONMENT) TOP_LANE_DATABASE=$(TOP_LANE_DATABASE) \
-	    TOP_CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/views_$$corner.log \
-	    $(TOP_FLOW)/lane_views.tcl || exit 1; \
+	  cd $(TOP_REPOSITORY) && $(TOP_ENVIRONMENT) $(LANE_ENVIRONMENT) TOP_EARLY_DATABASE=$(TOP_EARLY_DATABASE) \
+	    TOP_EARLY_VIEWS=$(TOP_EARLY_VIEWS) TOP_CORNER=$$corner $(TOP_OPENROAD) \
+	    -log $(TOP_BUILD)/logs/early_views_$$corner.log $(TOP_FLOW)/lane_views.tcl || exit 1; \
 	done
 
 # =============================================================================
@@ -130,6 +142,44 @@ $(TOP_BUILD)/6_scan_stitch.odb: $(TOP_BUILD)/5_global_place.odb $(TOP_FLOW)/scan
 $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_scan_stitch.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON)
 	$(call top_stage,place,7_place)
 
+# =============================================================================
+# Clock trees, routing and GDS
+# =============================================================================
+
+TOP_BACK := $(TOP_COMMON) $(TOP_FLOW)/corners.tcl
+
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACK)
+	$(call top_stage,cts,8_cts)
+
+$(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_BACK)
+	$(call top_stage,global_route,9_global_route)
+
+$(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/9_global_route.odb $(TOP_FLOW)/detail_route.tcl $(TOP_BACK)
+	$(call top_stage,detail_route,10_detail_route)
+
+# The DEF and the netlist are written with the final database
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_detail_route.odb $(TOP_FLOW)/final.tcl $(TOP_BACK)
+	$(call top_stage,final,final)
+
+# KLayout streams the DEF as lane.mk does and merges the partition's GDS. The
+# kit ships no layout for fakeregfile_128x64, so its cell may stay empty.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS     := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+  $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_LANE_VIEWS)/egret_lane.lef
+TOP_GDS      := $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds) \
+  $(TOP_LANE_GDS)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_LANE_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=egret_cdr -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TOP_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(TOP_BUILD)/final.partial.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/final_gds.log; exit 1; }
+	mv $(TOP_BUILD)/final.partial.gds $@
+
 top-clean:
-	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/*.odb $(TOP_BUILD)/1_synth.v $(TOP_LANE_VIEWS) \
-	  $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/*.odb $(TOP_BUILD)/1_synth.v $(TOP_EARLY_VIEWS) \
+	  $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/final.* $(TOP_BUILD)/klayout.lyt

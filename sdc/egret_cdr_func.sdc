@@ -53,13 +53,50 @@ source /opt/signoff/sdc.tcl
 # rclk0 to rclk7: PHY lanes
 # =============================================================================
 
+# The rclk registers stand inside the partitions, which the mean arrival does
+# not count, so with a built tree the PHY budgets would start at the rclk port
+# and lose the partition's own insertion (about 280 ps at SS). Once the tree is
+# built, each lane's budgets are moved by the arrival at its partition's rclk
+# pin plus the midpoint of the partition's clock tree paths in its Liberty view.
+# With both corners loaded, the late figure moves the -max delays and the early
+# one the -min delays.
+proc lane_register_arrival {lane} {
+  set inside {}
+  foreach library [get_libs -quiet egret_lane*] {
+    set file [open [get_property $library filename]]
+    set text [read $file]
+    close $file
+    set start [string first {pin("rclk")} $text]
+    set text [string range $text $start [expr {$start + 1200}]]
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $type]
+      if {![regexp $pattern $text -> value]} {
+        error "no $type on pin rclk of [get_name $library]"
+      }
+      lappend values $value
+    }
+    lappend inside [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  set pin [get_pins u_lane$lane/rclk]
+  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] rclk$lane]
+  set at_pin [lmap {corner seconds} $times { sta::time_sta_ui $seconds }]
+  return [list [expr {[tcl::mathfunc::min {*}$at_pin] + [tcl::mathfunc::min {*}$inside]}] \
+               [expr {[tcl::mathfunc::max {*}$at_pin] + [tcl::mathfunc::max {*}$inside]}]]
+}
+
 foreach lane {0 1 2 3 4 5 6 7} {
   set rclk_outside [at_mean_arrival rclk$lane]
+  set early 0.0
+  set late  0.0
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lassign [lane_register_arrival $lane] early late
+  }
 
-  set_input_delay  {*}$rclk_outside -max 360 [get_ports phy${lane}_symbols*]
-  set_input_delay  {*}$rclk_outside -min 0   [get_ports phy${lane}_symbols*]
-  set_output_delay {*}$rclk_outside -max 360 [get_ports "phy${lane}_phase* phy${lane}_threshold*"]
-  set_output_delay {*}$rclk_outside -min 0   [get_ports "phy${lane}_phase* phy${lane}_threshold*"]
+  set_input_delay  {*}$rclk_outside -max [expr {360 + $late}] [get_ports phy${lane}_symbols*]
+  set_input_delay  {*}$rclk_outside -min [expr {0 + $early}]  [get_ports phy${lane}_symbols*]
+  set_output_delay {*}$rclk_outside -max [expr {360 - $late}] [get_ports "phy${lane}_phase* phy${lane}_threshold*"]
+  set_output_delay {*}$rclk_outside -min [expr {0 - $early}]  [get_ports "phy${lane}_phase* phy${lane}_threshold*"]
 
   # Chain 0 of the lane runs on its rclk tree
   set_input_delay  {*}$rclk_outside -max 100 [get_ports "scan_in\[[expr {2 * $lane}]\]"]

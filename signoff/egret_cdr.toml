@@ -61,3 +61,12 @@ reason = "scan flops are swapped in and chained after placement"
 what   = "unread_input"
 names  = ["apb_pprot"]
 reason = "every access type is served alike, so the protection type is not decoded"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "egret_apb"
+text   = ["default: begin"]
+reason = "the access sequencer's state register is loaded only with IDLE, CONFIG_WAIT and FAR, in reset and in every arm, so after reset it never holds the fourth code"

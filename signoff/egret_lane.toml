@@ -59,6 +59,22 @@ name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.4]
 
+# Shift: the core outputs and chain 1 launch on the clk_core tree, about
+# 170 ps ahead of the rclk tree that sets scan_clk's mean arrival here. At the
+# top they hang on the clk_core trunk, which arrives after the rclk trees, so
+# the outside takes 250 ps of hold before the mean.
+[[timing.port]]
+name      = ["core_symbols*", "core_error*", "core_pin*", "core_valid", "core_status*", "scan_out[1]"]
+modes     = ["shift"]
+output_ns = [0.25, 2.0]
+
+# Shift: the top holds its PHY inputs while shifting, and the symbols' input
+# registers sit at the far ends of the rclk tree
+[[timing.port]]
+name      = ["phy_symbols*"]
+modes     = ["shift"]
+input_ns  = [0.05, 2.0]
+
 # Shift: the tester's budget is half the scan period, less for scan_in[0],
 # whose chain starts on falling-edge flops
 [[timing.port]]

@@ -17,6 +17,7 @@ module egret_cdr_tb;
   localparam int          MODE_QUIET          = 1;
   localparam int          MODE_INJECT         = 2;
   localparam int          MODE_STRESS         = 3;
+  localparam int          MODE_RAISE          = 4;
 
   localparam real         CORE_ORIGIN         = 2000.0;
   localparam real         PCLK_PERIOD         = 5000.0;
@@ -47,6 +48,7 @@ module egret_cdr_tb;
   localparam logic [31:0] CONFIG_OPEN         = 32'h0000_0935;
   localparam logic [31:0] CONFIG_HOLD_BOTH    = 32'h0031_4413;
   localparam logic [31:0] CONFIG_HOLD_LEVELS  = 32'h0021_4413;
+  localparam logic [31:0] CONFIG_SATURATE     = 32'h0000_0470;
 
   // Loop bounds are variables so that the simulator keeps the loops rolled
   int lane_count = 8;
@@ -281,6 +283,8 @@ module egret_cdr_tb;
   int           phase_error_max [8][10];
   real          reference_sum   [8][10][4];
   real          threshold_sum   [8][10][3];
+  int           pin_zero_history [8][128];
+  int           phase_samples    [8] = '{default: 0};
 
   initial begin
     for (int lane = 0; lane < lane_count; lane++) begin
@@ -388,6 +392,12 @@ module egret_cdr_tb;
       if (stats_enable) begin
         stats_count[L]++;
       end
+    end
+
+    // Pin 0 phase codes of the last 128 edges
+    always @(negedge rclk[L]) begin
+      pin_zero_history[L][phase_samples[L] & 127] = int'(phy_phase[L][6:0]);
+      phase_samples[L]++;
     end
 
   end
@@ -1742,6 +1752,22 @@ module egret_cdr_tb;
     end
   endtask
 
+  task automatic check_offset_field();
+    logic [31:0] offsets;
+    int          offset [8];
+    int          field;
+    bit          clean;
+    expected_offsets(offset, clean);
+    read_register(ADDR_ALIGN_OFFSET, offsets);
+    for (int lane = 0; lane < lane_count && clean; lane++) begin
+      field = (offset[lane] > 7) ? 7 : (offset[lane] < -8) ? -8 : offset[lane];
+      if (offsets[4*lane +: 4] != 4'(field)) begin
+        fail($sformatf("ALIGN_OFFSET %08h, lane %0d offset %0d should read %0d", offsets, lane, offset[lane], field));
+      end
+    end
+    $display("NOTE failed alignment: ALIGN_OFFSET %08h%s", offsets, clean ? "" : " (offsets not predicted)");
+  endtask
+
   task automatic run_range();
     int span;
     int roles;
@@ -1825,6 +1851,13 @@ module egret_cdr_tb;
     // than allowed
     realign_spread(7, span + 2, 1'b0);
     realign_spread(7, -(span + 2), 1'b0);
+
+    // ten cycles either way: lane 7's offset does not fit the 4-bit field of
+    // ALIGN_OFFSET, which then reads the nearer end of its range
+    for (int k = 0; k < 2; k++) begin
+      realign_spread(7, (k == 0) ? 10 : -10, 1'b0);
+      check_offset_field();
+    end
     wait_core_cycles(100);
     if (locked) begin
       fail("data delivered after a failed alignment");
@@ -1963,6 +1996,7 @@ module egret_cdr_tb;
     assert_lane_reset(4);
     check_enable = 1'b0;
     write_register(ADDR_ALIGN_CONTROL, 32'd3);
+    write_register(ADDR_HIST_CONTROL, 32'd2);
     wait_core_cycles(300);
     begin
       logic [31:0] status;
@@ -1971,6 +2005,7 @@ module egret_cdr_tb;
         fail($sformatf("ALIGN_STATUS %08h while lane 4 is held in reset", status));
       end
     end
+    expect_register(ADDR_HIST_STATUS, 32'd0, "histogram clear while lane 4 is held in reset");
     release_lane_reset(4);
     resume_checks();
     await_realignment();
@@ -2982,6 +3017,41 @@ module egret_cdr_tb;
     stress_lanes(250);
     program_config(CONFIG_DEFAULT);
     stress_lanes(400);
+
+    // A vote sum held at -4 and then at +4, with kp 0 and ki 7, drives every
+    // pin 0 integral to either end of its range within 140 edges
+    program_config(CONFIG_SATURATE);
+    hold_pin_zero_vote(MODE_INJECT, 160);
+    check_pin_zero_drift(-17, -16, "integral at its lower end");
+    hold_pin_zero_vote(MODE_RAISE, 220);
+    check_pin_zero_drift(16, 17, "integral at its upper end");
+  endtask
+
+  task automatic hold_pin_zero_vote(input int mode, input int edges);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      symbol_mode[lane] = mode;
+    end
+    wait_lane_edges(0, edges);
+  endtask
+
+  // A saturated integral steps P by V + floor(I / 256) every edge, -4 - 128 at
+  // the lower end and 4 + 127 at the upper, so the phase code moves by 16.5
+  // or 16.4 codes over 64 edges. An integral that wrapped would turn it back.
+  task automatic check_pin_zero_drift(input int low, input int high, input string what);
+    int    newest;
+    int    drift;
+    string text;
+    text = "";
+    for (int lane = 0; lane < lane_count; lane++) begin
+      newest = phase_samples[lane] - 1;
+      drift  = circular(pin_zero_history[lane][newest & 127] - pin_zero_history[lane][(newest - 64) & 127]);
+      text   = {text, $sformatf(" %0d", drift)};
+      if (drift < low || drift > high) begin
+        fail($sformatf("%s: lane %0d pin 0 phase code moved %0d codes in 64 edges, expected %0d to %0d",
+                       what, lane, drift, low, high));
+      end
+    end
+    $display("NOTE %s: pin 0 phase codes of lanes 0 to 7 moved%s codes in 64 edges", what, text);
   endtask
 
   // ===========================================================================

@@ -45,6 +45,7 @@ module egret_phy_model (
   localparam int  MODE_QUIET     = 1;
   localparam int  MODE_INJECT    = 2;
   localparam int  MODE_STRESS    = 3;
+  localparam int  MODE_RAISE     = 4;
 
   localparam int  FIRST_EDGE     = 1000;
   localparam real ISI_GAIN       = 0.05;
@@ -309,7 +310,10 @@ module egret_phy_model (
       previous_cycle = -1;
     end else begin
       // Level 0 everywhere with alternating error signs keeps every vote and
-      // level sum at zero. The injected pin 0 word gives a vote sum of -4.
+      // level sum at zero. The injected pin 0 word gives a vote sum of -4,
+      // and the raising word, with every error sign inverted, one of +4.
+      // Neither moves a level estimate, and repeated without a break each
+      // keeps its vote sum.
       symbols = {100{4'b0000}};
       for (int k = 0; k < 100; k += 2) begin
         symbols[4*k + 3] = 1'b1;
@@ -317,6 +321,10 @@ module egret_phy_model (
       if (symbol_mode == MODE_INJECT) begin
         symbols[39:0] = {4'b0111, 4'b1111, 4'b1000, 4'b0000, 4'b0111,
                          4'b1111, 4'b1000, 4'b0000, 4'b0111, 4'b1111};
+      end
+      if (symbol_mode == MODE_RAISE) begin
+        symbols[39:0] = {4'b1111, 4'b0111, 4'b0000, 4'b1000, 4'b1111,
+                         4'b0111, 4'b0000, 4'b1000, 4'b1111, 4'b0111};
       end
       decided        = '0;
       errors         = '0;

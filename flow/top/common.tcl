@@ -10,6 +10,7 @@ set platform   $::env(FLOW_HOME)/platforms/asap7
 set threads    $::env(TOP_THREADS)
 
 set_thread_count $threads
+set started [clock milliseconds]
 
 # =============================================================================
 # Libraries at the slow corner
@@ -56,9 +57,10 @@ proc open_stage {name} {
 }
 
 proc save_stage {name} {
-  global build
+  global build started
   write_db $build/$name.odb.partial
   file rename -force $build/$name.odb.partial $build/$name.odb
+  utl::info FLW 803 [format "%s written after %.1f s" $name [expr {([clock milliseconds] - $started) / 1000.0}]]
 }
 
 # Reads a mode's SDC. Any warning (an object not found) or error stops the stage.
@@ -93,4 +95,39 @@ proc find_sram {index} {
     }
   }
   utl::error FLW 802 "no SRAM instance for lane $index"
+}
+
+# Every scan_out port has exactly one driver: a cell or a partition pin. A
+# net that carries the port's name without being the port's net drives the
+# port as well in the written netlist, so its drivers count too.
+proc scan_output_faults {} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_out* $name]} continue
+    set nets [list [$bterm getNet]]
+    set namesake [$block findNet $name]
+    if {$namesake ne "NULL" && $namesake ne [lindex $nets 0]} {
+      lappend nets $namesake
+    }
+    set drivers 0
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          incr drivers
+        }
+      }
+      foreach other [$net getBTerms] {
+        if {[$other getIoType] eq "INPUT"} {
+          incr drivers
+        }
+      }
+    }
+    if {$drivers != 1} {
+      lappend faults "$name has $drivers drivers"
+    }
+  }
+  return $faults
 }

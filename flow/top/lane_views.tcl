@@ -4,7 +4,7 @@
 # =============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set views    $::env(TOP_LANE_VIEWS)
+set views    $::env(TOP_EARLY_VIEWS)
 set corner   $::env(TOP_CORNER)
 
 set_thread_count $::env(TOP_THREADS)
@@ -21,7 +21,7 @@ foreach vt $::env(LANE_VT) {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
 }
 
-read_db $::env(TOP_LANE_DATABASE)
+read_db $::env(TOP_EARLY_DATABASE)
 source $platform/setRC.tcl
 
 # =============================================================================

@@ -7,20 +7,38 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(TOP_STAGE)
 set mode  $::env(TOP_MODE)
-set stage_number [scan $stage %d]
+set stage_number [expr {$stage eq "final" ? 11 : [scan $stage %d]}]
+set tree_built [expr {$stage_number >= 8}]
+
+# From the clock trees on, hold is also reported at the fast corner
+if {$tree_built} {
+  source [file join [file dirname [info script]] corners.tcl]
+  load_fast_corner
+}
 
 open_stage $stage
+
+# With a tree the wires are counted before the SDC is read, since its port
+# delays refer to the registers' mean clock arrival
+if {$tree_built} {
+  set parasitics [load_parasitics $stage]
+  set ::clock_tree_built 1
+}
 read_constraints $mode
 
 file mkdir $build/reports
 utl::teeFileBegin $build/reports/$stage.$mode.rpt
-puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C)"
-
-if {[is_placed]} {
-  estimate_parasitics -placement
-  puts "Parasitics estimated from placement"
+if {$tree_built} {
+  puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C) and fast corner (FF, 0.77 V, 0 C)"
+  puts "Parasitics $parasitics, clocks propagated"
 } else {
-  puts "No placement yet: wires are not counted"
+  puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C)"
+  if {[is_placed]} {
+    estimate_parasitics -placement
+    puts "Parasitics estimated from placement"
+  } else {
+    puts "No placement yet: wires are not counted"
+  }
 }
 
 set block [ord::get_db_block]
@@ -317,6 +335,187 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # =============================================================================
+# Slack at each corner and the clock trees
+# =============================================================================
+
+# Worst and total slack of every clock at one scene: {group {worst total}}
+proc group_slack {scene side} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+    set group [expr {[$path_end is_path_delay] ? "path delay" : [get_name [$path_end target_clk]]}]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![dict exists $found $group]} {
+      dict set found $group [list $slack 0.0]
+    }
+    lassign [dict get $found $group] worst total
+    dict set found $group [list [expr {min($worst, $slack)}] [expr {$total + min($slack, 0.0)}]]
+  }
+  return $found
+}
+
+# In shift mode every scan flop takes SI, so hold on a scan flop's D pin or at
+# an output only concerns a functional path
+proc is_functional_in_shift {path_end} {
+  if {[$path_end is_output_delay]} {
+    return 1
+  }
+  set pin [$path_end pin]
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  return [expr {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]}]
+}
+
+if {$tree_built} {
+  puts ""
+  puts "Slack by clock and corner (ps)"
+  puts [format "%-12s %-6s %9s %11s %9s %11s" group corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach scene {slow fast} {
+    set setup [group_slack $scene max]
+    set hold  [group_slack $scene min]
+    foreach group [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
+      set row [list $group $scene]
+      foreach table [list $setup $hold] {
+        if {[dict exists $table $group]} {
+          lassign [dict get $table $group] worst total
+          lappend row [format %.1f $worst] [format %.1f $total]
+        } else {
+          lappend row - -
+        }
+      }
+      puts [format "%-12s %-6s %9s %11s %9s %11s" {*}$row]
+    }
+  }
+
+  puts ""
+  puts "Slack by corner (ps)"
+  puts [format "%-8s %9s %11s %9s %11s %11s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "functional"]
+  foreach scene {slow fast} {
+    set setup [scene_slack $scene max]
+    set hold  [scene_slack $scene min]
+    set scan_hold 1e30
+    set functional_hold 1e30
+    set functional_ends 0
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {$mode eq "shift" && [is_functional_in_shift $path_end]} {
+        set functional_hold [expr {min($functional_hold, $slack)}]
+        incr functional_ends
+      } else {
+        set scan_hold [expr {min($scan_hold, $slack)}]
+      }
+    }
+    puts [format "%-8s %9.1f %11.1f %9.1f %11.1f %11s" $scene $setup [scene_tns $scene max] \
+      $hold [scene_tns $scene min] [expr {$functional_ends ? [format %.1f $functional_hold] : "-"}]]
+    if {$setup < 0 || $scan_hold < 0} {
+      lappend failures [format "negative slack at the %s corner: setup %.1f ps, hold %.1f ps" \
+        $scene $setup [expr {min($hold, $scan_hold)}]]
+    }
+    if {$functional_ends} {
+      puts [format "Not met: hold on %d functional endpoints in shift mode, worst %.1f ps at the %s corner" \
+        $functional_ends $functional_hold $scene]
+    }
+  }
+
+  # Insertion delay is the mean of the early and late arrival at each clock
+  # pin, as sign-off measures it. A partition's registers are reached through
+  # its own tree, whose range its views give. The budgets hold in functional
+  # mode at SS, over both levels.
+  set sram_clock_pins [get_pins -quiet {u_hist_ram*/u_macro/wclk u_hist_ram*/u_macro/rclk}]
+  array set latency_budget {rclk 350 clk_core 595}
+  array set skew_budget    {rclk 80 clk_core 100}
+  set internal [dict create clk_core [partition_insertion_range clk_core] rclk [partition_insertion_range rclk]]
+  puts ""
+  puts "Clock trees at the clock pins (ps), partition registers from the partition pins and views"
+  puts [format "%-10s %-20s %-6s %6s %8s %8s %8s %8s" clock sinks corner count earliest mean latest skew]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [::clock_arrival::measure $name] name pins means
+    set groups {}
+    if {[dict size $pins]} {
+      set slew 0.0
+      set times {}
+      dict for {pin corners} $pins {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        dict for {scene seconds} $corners {
+          dict lappend times $scene [sta::time_sta_ui $seconds]
+        }
+      }
+      dict set groups "top registers" $times
+    }
+
+    # The partition pins of this clock, and the registers behind them
+    set kind ""
+    if {$name eq "clk_core"} {
+      set kind clk_core
+    } elseif {[regexp {^rclk(\d)$} $name -> lane]} {
+      set kind rclk
+    }
+    if {$mode eq "func" && $kind ne ""} {
+      set lane_pins [expr {$kind eq "clk_core" ? [get_pins u_lane*/clk_core] : [get_pins u_lane$lane/rclk]}]
+      set at_pins {}
+      set inside {}
+      foreach pin $lane_pins {
+        dict for {scene time} [rising_arrival $pin] {
+          dict lappend at_pins $scene $time
+          lassign [dict get $internal $kind $scene] least most
+          dict lappend inside $scene [expr {$time + $least}] [expr {$time + $most}]
+        }
+      }
+      dict set groups "partition pins" $at_pins
+      dict set groups "partition registers" $inside
+    }
+    if {$mode eq "func" && $name eq "clk_core"} {
+      set at_srams {}
+      foreach pin $sram_clock_pins {
+        dict for {scene time} [rising_arrival $pin] {
+          dict lappend at_srams $scene $time
+        }
+      }
+      dict set groups "SRAM clock pins" $at_srams
+    }
+
+    foreach scene {slow fast} {
+      set all {}
+      dict for {group times} $groups {
+        if {![dict exists $times $scene]} continue
+        set values [dict get $times $scene]
+        set earliest [tcl::mathfunc::min {*}$values]
+        set latest   [tcl::mathfunc::max {*}$values]
+        set mean     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "%-10s %-20s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $name $group $scene [llength $values] \
+          $earliest $mean $latest [expr {$latest - $earliest}]]
+        if {$group ne "partition pins"} {
+          lappend all {*}$values
+        }
+      }
+      if {![llength $all]} continue
+      set earliest [tcl::mathfunc::min {*}$all]
+      set latest   [tcl::mathfunc::max {*}$all]
+      if {[dict size $groups] > 1} {
+        puts [format "%-10s %-20s %-6s %6s %8.1f %8s %8.1f %8.1f" $name "both levels" $scene - \
+          $earliest - $latest [expr {$latest - $earliest}]]
+      }
+      if {$scene eq "slow" && $mode eq "func" && $kind ne ""} {
+        if {$latest > $latency_budget($kind)} {
+          lappend failures [format "%s reaches a register %.1f ps after its port, over the %d ps budget" \
+            $name $latest $latency_budget($kind)]
+        }
+        if {$latest - $earliest > $skew_budget($kind)} {
+          lappend failures [format "%s skew %.1f ps over both levels, over the %d ps budget" \
+            $name [expr {$latest - $earliest}] $skew_budget($kind)]
+        }
+      }
+    }
+    if {[dict exists $groups "top registers"]} {
+      puts [format "%-10s worst clock pin slew %.1f ps (slow corner)" $name $slew]
+    }
+  }
+}
+
+# =============================================================================
 # Crossings
 # =============================================================================
 
@@ -386,6 +585,13 @@ foreach first $macros {
 }
 if {[llength $macros] != 16} {
   lappend failures "[llength $macros] macros placed, not 8 partitions and 8 SRAMs"
+}
+
+# Once stitched, every scan output has exactly one driver
+if {$stage_number >= 6} {
+  foreach fault [scan_output_faults] {
+    lappend failures "scan output: $fault"
+  }
 }
 
 # Every supply pin is on its supply net

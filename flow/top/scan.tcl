@@ -222,6 +222,38 @@ proc pin_centre {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Removes a net that only its driver holds, and walks back through buffers
+# and ties that drive nothing else. A net left behind with a port's name would
+# drive that port in the written netlist.
+proc remove_dead_drivers {net} {
+  set removed {}
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} break
+    odb::dbNet_destroy $net
+    set net "NULL"
+    if {$driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    if {$input ne "NULL"} {
+      set net [$input getNet]
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+  }
+  if {[llength $removed]} {
+    utl::info FLW 827 "removed the scan output tie cells [join $removed {, }]"
+  }
+}
+
 proc stitch_chains {} {
   global block chains
 
@@ -289,21 +321,14 @@ proc stitch_chains {} {
       set py $y
     }
 
-    # The RTL ties the scan output low: the tie goes, the last flop drives the port
+    # The RTL ties the scan output low through a buffer. The last flop takes the
+    # port, and the buffer and tie go with their nets.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
-      foreach iterm [$tie_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {![llength [$tie_net getITerms]]} {
-        odb::dbNet_destroy $tie_net
-      }
+    if {$tie_net ne "NULL"} {
+      remove_dead_drivers $tie_net
     }
     lassign [pin_centre $scan_out] x y
     set length [expr {($length + abs($x - $px) + abs($y - $py)) / 1000.0}]
@@ -321,5 +346,9 @@ if {$stage eq "4_scan_swap"} {
   swap_flops
 } else {
   stitch_chains
+  set faults [scan_output_faults]
+  if {[llength $faults]} {
+    utl::error FLW 828 "scan outputs: [join $faults {; }]"
+  }
 }
 save_stage $stage
