@@ -78,8 +78,15 @@ proc lane_register_arrival {lane} {
     }
     lappend inside [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
   }
+  # Before the tree (an early run, with ideal clocks) the pin has no
+  # propagated arrival, and the budgets stay at the port, as at_mean_arrival
+  # gives '-clock' alone there
   set pin [get_pins u_lane$lane/rclk]
-  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] rclk$lane]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals rclk$lane] || ![get_property [get_clocks rclk$lane] is_propagated]} {
+    return {0.0 0.0}
+  }
+  set times [dict get $arrivals rclk$lane]
   set at_pin [lmap {corner seconds} $times { sta::time_sta_ui $seconds }]
   return [list [expr {[tcl::mathfunc::min {*}$at_pin] + [tcl::mathfunc::min {*}$inside]}] \
                [expr {[tcl::mathfunc::max {*}$at_pin] + [tcl::mathfunc::max {*}$inside]}]]
