@@ -57,6 +57,7 @@ proc scene_tns {scene side} {
 proc load_parasitics {stage} {
   set number [expr {$stage eq "final" ? 11 : [scan $stage %d]}]
   if {$number < 9} {
+    set_wire_rc -clock -layers {M5 M6}
     estimate_parasitics -placement
     return "estimated from placement"
   }

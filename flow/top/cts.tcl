@@ -356,6 +356,7 @@ dict for {group pins} $groups {
 
 set tolerance 15.0
 set settled {}
+set last_buffer {}
 set arrivals [group_arrivals]
 for {set round 0} {$round < 10} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -366,12 +367,25 @@ for {set round 0} {$round < 10} {incr round} {
     }
   }
   if {![llength $early]} break
+  # A group far behind gets several buffers in one round, one for each 30 ps
+  # of its gap, so that the partitions' short branch catches up in a few rounds
   foreach root $early {
-    set input [get_pins $root/A]
+    set count [expr {max(1, int(($latest - [dict get $arrivals $root]) / 30.0))}]
     lassign [[sta::sta_to_db_inst [get_cells $root]] getLocation] x y
-    insert_buffer -buffer_cell $delay_buffer -net [get_nets -of_objects $input] -load_pins $input \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name ${root}_delay_$round -net_name ${root}_delay_net_$round
+    for {set step 0} {$step < $count} {incr step} {
+      set input [get_pins $root/A]
+      set name ${root}_delay_${round}_$step
+      insert_buffer -buffer_cell $delay_buffer -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $name -net_name ${root}_delay_net_${round}_$step
+    }
+    # The tool appends a number to the name it is given, so the buffer is
+    # found as the driver of the root's input
+    foreach iterm [[[[[ord::get_db_block] findInst $root] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set last_buffer $root [[$iterm getInst] getName]
+      }
+    }
   }
   set previous $arrivals
   set arrivals [group_arrivals]
@@ -382,7 +396,7 @@ for {set round 0} {$round < 10} {incr round} {
     set before [expr {$latest - [dict get $previous $root]}]
     set after  [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [dict get $arrivals $root]}]
     if {$after < 0 && abs($after) > abs($before)} {
-      take_back_buffer ${root}_delay_$round
+      take_back_buffer [dict get $last_buffer $root]
       lappend settled $root
       incr taken_back
     }

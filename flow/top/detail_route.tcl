@@ -23,8 +23,10 @@ detailed_route \
 
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 850 "$violations routing violations after detailed routing"
+# A routed database with violations still goes on to the GDS, so that
+# sign-off judges it. The routing check there fails on each marker.
 if {$violations} {
-  utl::error FLW 851 "detailed routing left $violations violations, listed in $build/reports/10_detail_route.drc.rpt"
+  utl::warn FLW 851 "detailed routing left $violations violations, listed in $build/reports/10_detail_route.drc.rpt"
 }
 
 # The ASAP7 technology LEF has no antenna rules, so this finds nothing

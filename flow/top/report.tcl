@@ -41,8 +41,12 @@ if {$tree_built} {
   }
 }
 
+# Slack and clock budget misses are reported and keep the database, since
+# sign-off and the own checks judge them on the routed design. Structural
+# faults remove it.
 set block [ord::get_db_block]
 set failures {}
+set misses {}
 
 # =============================================================================
 # Cells and area
@@ -410,7 +414,7 @@ if {$tree_built} {
     puts [format "%-8s %9.1f %11.1f %9.1f %11.1f %11s" $scene $setup [scene_tns $scene max] \
       $hold [scene_tns $scene min] [expr {$functional_ends ? [format %.1f $functional_hold] : "-"}]]
     if {$setup < 0 || $scan_hold < 0} {
-      lappend failures [format "negative slack at the %s corner: setup %.1f ps, hold %.1f ps" \
+      lappend misses [format "negative slack at the %s corner: setup %.1f ps, hold %.1f ps" \
         $scene $setup [expr {min($hold, $scan_hold)}]]
     }
     if {$functional_ends} {
@@ -500,11 +504,11 @@ if {$tree_built} {
       }
       if {$scene eq "slow" && $mode eq "func" && $kind ne ""} {
         if {$latest > $latency_budget($kind)} {
-          lappend failures [format "%s reaches a register %.1f ps after its port, over the %d ps budget" \
+          lappend misses [format "%s reaches a register %.1f ps after its port, over the %d ps budget" \
             $name $latest $latency_budget($kind)]
         }
         if {$latest - $earliest > $skew_budget($kind)} {
-          lappend failures [format "%s skew %.1f ps over both levels, over the %d ps budget" \
+          lappend misses [format "%s skew %.1f ps over both levels, over the %d ps budget" \
             $name [expr {$latest - $earliest}] $skew_budget($kind)]
         }
       }
@@ -615,10 +619,11 @@ foreach inst [$block getInsts] {
 # =============================================================================
 
 puts ""
-if {[llength $failures]} {
-  foreach failure $failures {
-    puts "FAIL: $failure"
-  }
+foreach miss $misses {
+  puts "MISS: $miss"
+}
+foreach failure $failures {
+  puts "FAIL: $failure"
 }
 utl::teeFileEnd
 
