@@ -755,6 +755,7 @@ module egret_cdr_tb;
   int          apb_cycles;
   bit          apb_aborted;
   bit          apb_fresh;
+  int          apb_access_edge;
   real         presetn_rise = -1.0e9;
 
   // The slave leaves reset two pclk cycles after presetn through its reset
@@ -806,9 +807,10 @@ module egret_cdr_tb;
       apb_pstrb   = apb_write_request ? apb_strobe_request : 4'b0000;
       apb_pprot   = 3'(bench_random());
       @(negedge pclk);
-      apb_penable = 1'b1;
-      apb_cycles  = 0;
-      apb_aborted = 1'b0;
+      apb_penable     = 1'b1;
+      apb_access_edge = pclk_edges;
+      apb_cycles      = 0;
+      apb_aborted     = 1'b0;
       forever begin
         apb_cycles++;
         #(PCLK_PERIOD / 2.0 - 500.0);
@@ -2426,6 +2428,16 @@ module egret_cdr_tb;
     expect_register(ADDR_ALIGN_CONTROL, 32'd0, "refused write during the core reset");
     expect_register(ADDR_HIST_INDEX,    32'd0, "refused write during the core reset");
 
+    // RESET_STATUS around each release, bit 8 for the core
+    for (int domain = 0; domain <= lane_count; domain++) begin
+      reset_status_edges(domain, 0);
+      reset_status_edges(domain, 1);
+      wait_config_settled();
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      check_lane_config(lane, config_value, "after the RESET_STATUS checks");
+    end
+
     // reset of the far side while the access is open
     for (int parity = 0; parity < 2; parity++) begin
       far_lane_reset(4, 3 - parity);
@@ -2433,6 +2445,58 @@ module egret_cdr_tb;
       far_core_reset(3 - parity, 1'b0);
     end
     check_decisions();
+  endtask
+
+  // An access is decoded in the first cycle of its access phase. The first
+  // read sees the reset asserted during that cycle. The second starts its
+  // access phase at the first or second pclk edge after the release, and only
+  // an access phase from the second edge on sees the release.
+  task automatic reset_status_edges(input int domain, input int later);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          release_edge;
+    string       name;
+
+    name = (domain == 8) ? "the core" : $sformatf("lane %0d", domain);
+    fork
+      begin
+        @(posedge apb_penable);
+        #1000;
+        if (domain == 8) begin
+          rst_core_n = 1'b0;
+        end else begin
+          lane_reset_on(domain);
+        end
+      end
+    join_none
+    read_pclk_register(ADDR_RESET_STATUS, value);
+    if (value !== 32'(1) << domain) begin
+      fail($sformatf("RESET_STATUS %08h when %s entered reset during the access", value, name));
+    end
+    #20000;
+
+    if (domain == 8) begin
+      @(posedge pclk);
+      #400;
+      rst_core_n = 1'b1;
+    end else begin
+      release_lane_reset(domain);
+    end
+    release_edge = pclk_edges;
+    if (later > 0) begin
+      repeat (later) @(posedge pclk);
+      #400;
+    end
+    read_pclk_register(ADDR_RESET_STATUS, value);
+    if (apb_access_edge != release_edge + 1 + later) begin
+      fail($sformatf("bench: RESET_STATUS access phase started %0d pclk edges after the release of %s",
+                     apb_access_edge - release_edge, name));
+    end
+    expected = (apb_access_edge >= release_edge + 2) ? 32'd0 : 32'(1) << domain;
+    if (value !== expected) begin
+      fail($sformatf("RESET_STATUS %08h, expected %08h, in an access phase from pclk edge %0d after the release of %s",
+                     value, expected, apb_access_edge - release_edge, name));
+    end
   endtask
 
   // Status read whose lane enters reset just after the request can rise
