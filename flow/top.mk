@@ -62,7 +62,9 @@ define top_stage
 	  || { rm -f $(TOP_BUILD)/$(2).odb; exit 1; }
 endef
 
-TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC) $(TOP_VIEWS)
+# The stages optimize in functional mode only. The shift constraints feed the
+# stage reports and sign-off, so a change to them rebuilds no database.
+TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/report.tcl $(TOP_REPOSITORY)/sdc/egret_cdr_func.sdc $(TOP_VIEWS)
 
 # =============================================================================
 # Targets

@@ -85,3 +85,20 @@ set_false_path -to $functional_outputs
 # overrides. The bound on the wire stays as in functional mode.
 set_max_delay 888.89 -ignore_clock_latency -from [get_ports {rst_core_n rst_rclk*_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rclk*_n presetn}]
+
+# =============================================================================
+# Register access between the pclk and clk_core trees
+# =============================================================================
+
+# The core-side register access crosses from the pclk tree to the clk_core
+# tree by a handshake with held data, timed as a crossing in functional mode.
+# In shift mode scan_clk drives both trees, and the clk_core tree reaches these
+# registers about 480 ps after the pclk tree, since scan_clk runs from the west
+# edge to the clk_core mux at the arm's east end. Every scan flop takes SI
+# while scan_enable is 1 and each chain keeps to one tree (chain 19 pclk,
+# chains 16 to 18 clk_core), so no shift data crosses here and the D hold
+# check is no shift requirement. The scan shift simulation
+# (scripts/check_scan.py) passes chain bits through each of these flops with
+# scan_enable at 1. Setup stays timed.
+set_false_path -hold -from [get_cells {u_apb/core_request* u_apb/core_write* u_apb/core_register*}] \
+  -to [get_pins u_apb/u_core_registers/*/D]

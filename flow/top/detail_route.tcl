@@ -15,10 +15,11 @@ set_thread_count 6
 # Routing
 # =============================================================================
 
+# The layers of the global routes, with M8 and M9 kept for power
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 detailed_route \
   -output_drc $build/reports/10_detail_route.drc.rpt \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
   -verbose 1
 
 set violations [drt::detailed_route_num_drvs]

@@ -27,8 +27,13 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.20
 
+# Two reset nets from the south ports to the band's synchronizers kept one
+# unit of overflow in every gcell of a column under an M7 strap, where the
+# partitions leave only M7 to the top. M7 is almost empty, so the detailed
+# router is left to move them, and its violation count is the judge.
 pin_access
 global_route \
+  -allow_congestion \
   -congestion_iterations 50 \
   -congestion_report_file $build/reports/9_global_route.congestion.rpt \
   -verbose
@@ -57,7 +62,7 @@ proc repair_pass {} {
 
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental \
+  global_route -end_incremental -allow_congestion \
     -congestion_report_file $::build/reports/9_global_route.congestion_repair.rpt
   estimate_parasitics -global_routing
 }
