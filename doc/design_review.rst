@@ -9,7 +9,8 @@ A second review of the plan added the cases R-1 to R-5. Each row below gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it with its state. The states name the testbench run
 or flow run; "open" means the cover has not yet run. The states are those of
-commit 9650d19, whose bench passes every run in sign-off's bench check.
+commit 9650d19, whose bench passes every run in sign-off's bench check, with
+DR-5 and DR-8 updated from the runs lane-signoff and top-route-1.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -62,8 +63,9 @@ commit 9650d19, whose bench passes every run in sign-off's bench check.
      - high
      - A retard holds the read pointer; an advance is a skipped write on the
        write side, requested by handshake.
-     - RTL assertions on both pointers fire in every bench run (none fails);
-       the crossing check of sign-off has not yet run. Partly covered.
+     - RTL assertions on both pointers fire in every bench run (none fails),
+       and the partition's sign-off run (lane-signoff) passed its crossing
+       check. Passes.
    * - DR-6
      - A lane reset alone restarts the write pointer while the reader runs on,
        so the fill afterwards is arbitrary, including a read in mid-write.
@@ -84,8 +86,10 @@ commit 9650d19, whose bench passes every run in sign-off's bench check.
        gives (about 1,100 from lanes 4 to 7).
      - medium
      - Band sized from the full port table, about 65 um.
-     - Global route of the top with no overflow in the band, congestion map
-       with the run record. Open: the top is placed, not yet routed.
+     - Global route of the top with no overflow in the band, congestion
+       report with the run record. Run top-route-1 had none in the band (its
+       only overflow was on two reset nets over the partitions), and detailed
+       routing ended clean. Passes.
    * - R-1
      - At the advance end the first stage can capture a write pointer launched
        at the write edge after 0.15 cycle, so three advances leave an entry

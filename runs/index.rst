@@ -101,3 +101,23 @@ did not reach or measure that figure.
      - 0
      - 0 (router)
      - -
+   * - `lane-signoff <lane-signoff.rst>`_
+     - ba31830
+     - egret_lane
+     - sign-off, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 5,899
+   * - `top-route-1 <top-route-1.rst>`_
+     - 657be57
+     - egret_cdr
+     - detailed route, GDS
+     - -21.5
+     - -21.5
+     - -1.7 (FF)
+     - 454 (two nets)
+     - 0 (router)
+     - 5,266

@@ -101,4 +101,4 @@ set_false_path -hold -from [get_ports {rst_core_n rst_rclk*_n presetn}]
 # (scripts/check_scan.py) passes chain bits through each of these flops with
 # scan_enable at 1. Setup stays timed.
 set_false_path -hold -from [get_cells {u_apb/core_request* u_apb/core_write* u_apb/core_register*}] \
-  -to [get_pins u_apb/u_core_registers/*/D]
+  -to [get_pins {u_apb/u_core_registers/*$_*/D}]
