@@ -71,3 +71,7 @@ write address, integral_sum bit 16 stuck at 1 in one pin, the core reset
 term of the read reset, the core reset synchronizer's second stage left
 unreset, the buffer's busy flag stuck at 0 and one span_met term stuck at
 0. Both bars were met.
+
+runs/egret_lane_routed.png is drawn from the partition's GDS (M3 to M6) by
+``scripts/gds_picture.py build/lane/final.gds runs/egret_lane_routed.png
+--width 400 --top-layer M6``.

@@ -9,7 +9,7 @@ open_stage 9_global_route
 
 # The router's result depends on its thread count, which is fixed here so that
 # a rerun gives the same layout
-set_thread_count 6
+set_thread_count 12
 
 # =============================================================================
 # Routing
