@@ -102,10 +102,14 @@ Misses found
   u_apb/u_core_registers then missed hold by up to 383 ps. The shift
   constraints now cut those hold checks, with the reason written above the
   exception.
-- The first detailed route was lost: the routed stage's shift report stopped
-  on a pin pattern of that exception that also matched combinational cells'
-  D pins, and the stage rule removed the database. The pattern now names
-  registers only, and the route was run again at the same thread count.
+- The first detailed route (6 threads) was lost: the routed stage's shift
+  report stopped on a pin pattern of that exception that also matched
+  combinational cells' D pins, and the stage rule removed the database. The
+  pattern now names registers only. The second route was lost as well, when
+  its stage report was stopped by hand and the stage rule removed the
+  database again. The third, at 12 threads on commit 888eb29, gave the same
+  violation count, slacks and clock figures as the first, and its database
+  is the one that went to GDS and sign-off.
 - The stage report counts filler cells as logic after fill, so its routed
   utilization reads 98.6%. The global-route figure, 53.3% over the L, is the
   real one.
