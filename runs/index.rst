@@ -112,7 +112,7 @@ did not reach or measure that figure.
      - 0
      - 5,899
    * - `top-route-1 <top-route-1.rst>`_
-     - 657be57
+     - 888eb29
      - egret_cdr
      - detailed route, GDS
      - -21.5

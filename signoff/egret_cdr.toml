@@ -62,6 +62,13 @@ what   = "unread_input"
 names  = ["apb_pprot"]
 reason = "every access type is served alike, so the protection type is not decoded"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+          "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register has a field in bits 18, 19 or 22 to 31 (the interface's register fields), so writes to them are ignored"
+
 # -----------------------------------------------------------------------------
 # Coverage
 # -----------------------------------------------------------------------------
