@@ -113,3 +113,35 @@ Misses found
 - The stage report counts filler cells as logic after fill, so its routed
   utilization reads 98.6%. The global-route figure, 53.3% over the L, is the
   real one.
+
+Sign-off
+========
+
+``make signoff THREADS=12`` on commit 7c156be found the partition's report
+current (SIGNOFF PASS, 28 checks) and ran ``signoff run
+signoff/egret_cdr.toml`` on the routed top, then the own checks. The tool's
+failing lines:
+
+::
+
+    FAIL  structure    fail unread_input: 12 unread inputs not listed under [[allow]] what = "unread_input": apb_pwdata[18], apb_pwdata[19], ...
+    FAIL  crossings    fail unlisted/func: 805 crossings with no [[crossing]] entry
+    FAIL  slack        fail setup/func/SS: -0.021522 ns, u_lane6/core_status[5] to u_read_port/mc_read_valid$_SDFF_PN0_/D
+                       fail hold/func/FF: -0.00173 ns, u_read_port/band_symbols[1328]$_DFF_P_/QN to u_read_port/band_symbols[1467]$_DFF_P_/SI
+    FAIL  electrical   fail slew/func/SS: 4995 pins over; worst u_read_port/band_symbols[1594]$_DFF_P_/SE 181 ns (at most 0.32)
+    FAIL  ir           fail drop/VDD: 245.11 % (at most 2.4), 1.72e+03 mV at wire29248 (585.414, 136.89)
+                       fail drop/VSS: 3.534 % (at most 2.4), 24.7 mV at u_hist_ram0/u_macro (31.828, 218.544)
+
+Passed among others: lock, design, bench, coverage, mutants, gatesim, equiv,
+rtl, size, placement, grid, macros, power, parasitics, corners, lvs (metal
+traced to the pins, partitions not checked inside) and drc (on 422 of 2,108
+windows). Each miss stands in signoff/pending with its cause as far as it is
+known. The slew miss comes from the placement stage, which repaired nets
+with scan_enable held at 0, so its 4,612 scan flops hang on one BUFx2;
+flow/top/place.tcl now frees the test inputs during repair, as the
+partition's flow does, and has not run since.
+
+Of the own checks, the scan shift simulation passed on all 20 chains of the
+top, and flat timing failed (clk_core setup -0.9 ps at SS, hold -1.7 to
+-4.8 ps at FF, shift hold -570.8 ps at SS into a partition synchronizer's
+first stage that the partition's shift constraints cut on hold).

@@ -61,8 +61,14 @@ source /opt/signoff/sdc.tcl
 # With both corners loaded, the late figure moves the -max delays and the early
 # one the -min delays.
 proc lane_register_arrival {lane} {
+  # In a flat netlist the partition's registers are the top's own, and the
+  # mean arrival already counts them
+  set libraries [get_libs -quiet egret_lane*]
+  if {![llength $libraries]} {
+    return {0.0 0.0}
+  }
   set inside {}
-  foreach library [get_libs -quiet egret_lane*] {
+  foreach library $libraries {
     set file [open [get_property $library filename]]
     set text [read $file]
     close $file

@@ -23,16 +23,15 @@ foreach inst [$block getInsts] {
 # Electrical repair
 # =============================================================================
 
-# Every port that switches gets a buffer. buffer_ports skips the inputs that
-# case analysis holds, so the two test inputs are buffered by hand.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
-foreach name {scan_mode scan_enable} {
-  set net [get_nets [[[$block findBTerm $name] getNet] getName]]
-  insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_$primary_tag \
-    -buffer_name ${name}_buffer -net_name ${name}_buffered
-}
+# The test controls stay free while the nets are repaired. Held at 0 they
+# would get no port buffer, and scan_enable's net to every scan flop (4,612
+# pins) no buffer tree: sign-off read 181 ns of slew on it.
+unset_case_analysis [get_ports {scan_mode scan_enable}]
 
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
 repair_design -verbose
+
+set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 
 # =============================================================================
 # Timing repair
