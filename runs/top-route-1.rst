@@ -132,6 +132,10 @@ failing lines:
     FAIL  ir           fail drop/VDD: 245.11 % (at most 2.4), 1.72e+03 mV at wire29248 (585.414, 136.89)
                        fail drop/VSS: 3.534 % (at most 2.4), 24.7 mV at u_hist_ram0/u_macro (31.828, 218.544)
 
+    FAIL  clocks       fail slew/func/TT: 135.5 ps (at most 60), u_align/training_seen[0]$_SDFF_PN0_/CLK; 48 of 4625 pins over
+    FAIL  exceptions   fail reasons: 7 of 29 exceptions have no reason; fail paths: 12 of 41 exceptions match no path in any mode
+    FAIL  sdc          fail input_delay/func: phy0_symbols[0] ... [0.2835, 0.6435] ns against the mean clock arrival at SS (min at most 0, max at least 0.36)
+
 Passed among others: lock, design, bench, coverage, mutants, gatesim, equiv,
 rtl, size, placement, grid, macros, power, parasitics, corners, lvs (metal
 traced to the pins, partitions not checked inside) and drc (on 422 of 2,108
@@ -141,7 +145,12 @@ with scan_enable held at 0, so its 4,612 scan flops hang on one BUFx2;
 flow/top/place.tcl now frees the test inputs during repair, as the
 partition's flow does, and has not run since.
 
+The sdc miss is listed as a limit of the tool. The PHY budgets count from
+the registers that take the data, all inside the partitions, and the tool
+counts a block's own registers only.
+
 Of the own checks, the scan shift simulation passed on all 20 chains of the
-top, and flat timing failed (clk_core setup -0.9 ps at SS, hold -1.7 to
+top. The targets check failed each lane's read Gray pointer skew (about 144
+ps against 120 ps at SS) and clk_core skew (104.3 ps), and flat timing failed (clk_core setup -0.9 ps at SS, hold -1.7 to
 -4.8 ps at FF, shift hold -570.8 ps at SS into a partition synchronizer's
 first stage that the partition's shift constraints cut on hold).
