@@ -21,11 +21,10 @@ modes = ["func"]
 period_ns = 0.88889
 uncertainty_ns = [0.008, 0.027]
 
-[[timing.port]]
-name = ["phy*"]
-modes = ["func"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+# The PHY budgets (360 ps in and out, against the mean clock arrival at the
+# port registers) are not listed here: those registers stand inside the
+# partitions, and this level's figures count its own registers only. They are
+# held at the partition and by flat timing across both levels.
 
 [[timing.port]]
 name = ["mc_*"]
@@ -64,3 +63,8 @@ max = 6
 figure = "read_latency_over_half_depth"
 value = "bench_read_latency_cycles - 0.5 * bench_buffer_depth"
 max = 6
+
+# Outline at RTL freeze: the L sized for 52% utilization, as its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 202820

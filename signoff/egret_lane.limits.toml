@@ -27,3 +27,8 @@ top_layer = "M6"
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: sized for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9830
