@@ -55,7 +55,9 @@ proc balance_membership {} {
 
 # The SS arrival of each group at its registers: {root ps}
 proc balance_arrivals {parasitics} {
-  estimate_parasitics $parasitics
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics $parasitics
+  }
   sta::worst_slack_cmd max
   set found {}
   set lanes [mean_arrival $::balance_lane_pins]
@@ -92,11 +94,9 @@ proc balance_take_back {name} {
 
 # Brings every group within tolerance ps of the latest. Buffer names carry
 # the tag, so that two stages don't clash. Returns the spread in ps.
-proc balance_clk_core {parasitics tolerance tag} {
-  set block [ord::get_db_block]
-  set units [$block getDefUnits]
+proc balance_setup {} {
   set ::balance_lane_pins {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "egret_lane"} {
       lappend ::balance_lane_pins [get_pins [$inst getName]/clk_core]
     }
@@ -104,6 +104,20 @@ proc balance_clk_core {parasitics tolerance tag} {
   set ::balance_internal [partition_insertion clk_core]
   set ::balance_group_of [balance_membership]
   set_propagated_clock [all_clocks]
+}
+
+# Spread of the groups at SS in ps, without changing anything. "extracted"
+# keeps the parasitics that the timer holds.
+proc balance_spread {parasitics} {
+  balance_setup
+  set arrivals [balance_arrivals $parasitics]
+  return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+}
+
+proc balance_clk_core {parasitics tolerance tag} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  balance_setup
 
   set settled {}
   set last_buffer {}
@@ -162,4 +176,33 @@ proc balance_clk_core {parasitics tolerance tag} {
     }
   }
   return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+}
+
+# One step on the routed tree: each group more than tolerance ps ahead of the
+# latest gets one buffer for each 27 ps of its gap (a BUFx4 at SS), without
+# measuring again. A buffer put in a routed net leaves that net without its
+# extracted parasitics until it is routed, so a second measurement here
+# would mislead. Returns the number of buffers.
+proc balance_once {tolerance tag} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  balance_setup
+  set arrivals [balance_arrivals extracted]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added 0
+  dict for {root time} $arrivals {
+    set gap [expr {$latest - $time}]
+    if {$gap <= $tolerance} continue
+    set count [expr {max(1, round($gap / 27.0))}]
+    lassign [[$block findInst $root] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set input [get_pins $root/A]
+      insert_buffer -buffer_cell $::balance_buffer -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name ${root}_${tag}_$step -net_name ${root}_${tag}_net_$step
+      incr added
+    }
+    utl::info FLW 851 [format "%s %.1f ps ahead of the latest group: %d buffers" $root $gap $count]
+  }
+  return $added
 }

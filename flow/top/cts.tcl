@@ -128,7 +128,7 @@ set band_y     [lindex [lindex $lane_boxes 0] 1]
 set row_step   [um_to_dbu 0.27]
 set trunk_x    [expr {[lindex [lindex $lane_boxes 4] 0] - [um_to_dbu 3.0]}]
 lassign [$core_mux getLocation] mux_x mux_y
-set foot_y     [expr {$band_y + 4 * $row_step}]
+set foot_y     [expr {$band_y + 20 * $row_step}]
 set tap_y      [expr {($mux_y + $foot_y) / 2}]
 
 set trunk_top  [add_clock_buffer $trunk_buffer clk_core_trunk_0 clk_core_trunk_net_0 \
@@ -147,9 +147,14 @@ set trunk_net  [[$trunk_tap findITerm Y] getNet]
 # Partition tree
 # =============================================================================
 
-# A balanced binary tree along the band: the foot of the trunk, two branches
-# at the quarter points, four pairs, each pair driving two partition pins 76 um
-# apart. Every pin sees the same cells and lengths of wire.
+# A balanced binary tree along the band: the foot of the trunk, a repeater
+# on each side, two branches at the quarter points, four pairs, each pair
+# driving two partition pins 76 um apart. Every pin sees the same cells and
+# lengths of wire, and no net runs more than 76 um from its driver. In run
+# top-route-3 the foot drove both quarter points over 152 um each way, and
+# that net read 71.6 ps of wire delay once routed against 27.5 ps at this
+# stage, partly on M2. The buffers stand 5.4 um above the partitions, clear
+# of the rows where the band's wires reach the partition pins.
 set foot [add_clock_buffer $branch_buffer clk_core_lanes_root clk_core_lanes_net $trunk_x $foot_y {}]
 set lanes_net [[$foot findITerm Y] getNet]
 [$foot findITerm A] connect $trunk_net
@@ -191,7 +196,27 @@ foreach half {0 1} {
   foreach iterm $pair_inputs {
     $iterm connect $net
   }
-  [$buffer findITerm A] connect $lanes_net
+
+  set reach_x [expr {($trunk_x + $half_x) / 2}]
+  set reach [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] clk_core_lanes_reach_$half]
+  $reach setLocation [expr {$reach_x - [[$reach getMaster] getWidth] / 2}] $foot_y
+  $reach setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_core_lanes_reach_net_$half]
+  $net setSigType CLOCK
+  [$reach findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  [$reach findITerm A] connect $lanes_net
+}
+
+# The trunk and the partition tree get twice the spacing on their layers,
+# which keeps the band's signal wires from adding to their capacitance
+create_ndr -name clock_spacing \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -width   {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+foreach net [$block getNets] {
+  if {[string match clk_core_trunk_net_* [$net getName]] || [string match clk_core_lanes_* [$net getName]]} {
+    assign_ndr -ndr clock_spacing -net [$net getName]
+  }
 }
 
 # =============================================================================
@@ -398,6 +423,23 @@ set_case_analysis 0 [get_ports scan_enable]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The clock cells stay where the tree was balanced, since the repairs after
+# global routing legalize again and route the moved cells' nets anew. In run
+# top-route-3 parts of the partition tree ended on M2 after those repairs.
+set fixed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+}
+utl::info FLW 850 "$fixed clock cells fixed in place"
 
 global_connect
 

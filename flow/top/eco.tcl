@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_fast_corner
 open_stage 10_detail_route
@@ -63,7 +64,7 @@ proc cell_states {} {
 
 # One repair of the misses found, with legal placement and routing of the
 # cells and nets it changed
-proc repair_round {setup_miss hold_miss slew_miss} {
+proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   global block build
 
   remove_fillers
@@ -72,6 +73,12 @@ proc repair_round {setup_miss hold_miss slew_miss} {
   # Nets that the repair and the legalizer change get new global routes. The
   # overflow kept from global routing stays allowed, as there.
   global_route -start_incremental -allow_congestion
+
+  # The groups of clk_core are balanced again on the extracted wires before
+  # any timing repair, as the tree stage did on its estimates
+  if {$skew_miss} {
+    balance_once $::balance_tolerance eco$round
+  }
 
   # The repaired nets are judged on their global routes, which read the slow
   # path of the first routed top 19 ps better than its wires did once routed
@@ -170,6 +177,7 @@ proc repair_round {setup_miss hold_miss slew_miss} {
 # constraints follow the first extraction. A second round runs when the first
 # one's routed wires still miss, and its result is judged by the stage report.
 set repaired 0
+set balance_tolerance 15.0
 for {set round 1} {$round <= 2} {incr round} {
   puts "Parasitics [extract_routed_wires], clocks propagated"
   if {$round == 1} {
@@ -183,15 +191,17 @@ for {set round 1} {$round <= 2} {incr round} {
   lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
   set_case_analysis 0 [get_ports scan_enable]
   set slew_count [sta::max_slew_violation_count]
-  puts [format "Before round %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps, %d pins over the slew limit" \
-    $round $slow_setup $slow_hold $fast_setup $fast_hold $slew_count]
+  set spread [balance_spread extracted]
+  puts [format "Before round %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps, %d pins over the slew limit, clk_core groups %.1f ps apart" \
+    $round $slow_setup $slow_hold $fast_setup $fast_hold $slew_count $spread]
 
+  set skew_miss  [expr {$spread > 2 * $balance_tolerance}]
   set setup_miss [expr {min($slow_setup, $fast_setup) < 0}]
   set hold_miss  [expr {min($slow_hold, $fast_hold) < 0}]
   set slew_miss  [expr {$slew_count > 0}]
-  if {!$setup_miss && !$hold_miss && !$slew_miss} break
+  if {!$skew_miss && !$setup_miss && !$hold_miss && !$slew_miss} break
 
-  repair_round $setup_miss $hold_miss $slew_miss
+  repair_round $round $skew_miss $setup_miss $hold_miss $slew_miss
   set repaired 1
 }
 

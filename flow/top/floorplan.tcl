@@ -193,13 +193,22 @@ foreach lane $lanes index {0 1 2 3 4 5 6 7} {
 # SRAMs
 # =============================================================================
 
-# One slot per lane across the arm. Each SRAM stands at the east end of its
-# slot with its pins facing west, towards its histogram engine.
-set arm_y0     [expr {$bar_height - $margin_y}]
-set slot_width [expr {$arm_core_width / 8.0}]
+# One slot per lane across the arm. Each SRAM stands near the east end of its
+# slot with its pins facing west, towards its histogram engine. Its centre is
+# moved to the middle between a VDD and a VSS strap of M9, so that bumps of
+# both rails feed it from either side. At the slot's end, the arm's last SRAM
+# stood 22 um from its nearest VDD strap (run top-ir-sram). The grid stage
+# lays the M9 straps every 25 um from 24.2 um east of the core's edge.
+set arm_y0       [expr {$bar_height - $margin_y}]
+set slot_width   [expr {$arm_core_width / 8.0}]
+set strap_pitch  25.0
+set strap_origin [expr {$margin_x + 24.2}]
 foreach sram $srams index {0 1 2 3 4 5 6 7} {
   set x [expr {$margin_x + ($index + 1) * $slot_width - $sram_width - $sram_halo}]
-  set x [expr {floor($x / $lane_grid) * $lane_grid}]
+  set centre [expr {$x + $sram_width / 2 - $strap_origin}]
+  set centre [expr {$strap_origin + $strap_pitch * (floor($centre / $strap_pitch) + 0.5)}]
+  set x [expr {$centre - $sram_width / 2}]
+  set x [expr {round($x / $lane_grid) * $lane_grid}]
   set y [expr {$arm_y0 + $sram_halo}]
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0
   $sram setPlacementStatus FIRM

@@ -34,10 +34,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 # M7 runs over the partitions too and meets their M6 straps
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
-# Power-only layers
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 \
-  -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - 0.8}]
+# Power-only layers, at the deck's widest single-width strap. The SRAM drop
+# of the second routed top arose mostly on M9 and M8 (run top-ir-sram), so M8
+# runs at a quarter of the bump pitch.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 \
+  -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - 0.8}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -31,6 +31,79 @@ unset_case_analysis [get_ports {scan_mode scan_enable}]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
 repair_design -verbose
 
+# =============================================================================
+# Nets across the partition row
+# =============================================================================
+
+# A net from the south strip to the band crosses a partition on M7, where no
+# repeater can stand. The repair places its buffers on the partition, the
+# legalizer moves them off, and sign-off of run top-route-2 read up to 1.03 ns
+# of slew on the raw rclk resets into the pclk reset synchronizers. Each such
+# net is driven across by a strong buffer beside the partition's edge, lands
+# on one buffer at the other edge, and the crossing is kept from later
+# repair. Partition pins within a row of an edge count as that side's.
+set lane_bottom 1e12
+set lane_top    0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "egret_lane"} continue
+  set box [$inst getBBox]
+  set lane_bottom [expr {min($lane_bottom, [$box yMin])}]
+  set lane_top    [expr {max($lane_top, [$box yMax])}]
+}
+set units     [$block getDefUnits]
+set edge      [expr {round(1.0 * $units)}]
+set crossings 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set sides {}
+  set driver_side ""
+  set driver_x 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set side [expr {$y <= $lane_bottom + $edge ? "south" : ($y >= $lane_top - $edge ? "north" : "")}]
+    if {[$iterm isOutputSignal]} {
+      set driver_side $side
+      set driver_x $x
+    } elseif {$side ne ""} {
+      dict lappend sides $side $iterm
+    }
+  }
+  if {[llength [$net getBTerms]] || $driver_side eq ""} continue
+  set far [expr {$driver_side eq "south" ? "north" : "south"}]
+  if {![dict exists $sides $far]} continue
+
+  set sta_net [get_nets -quiet [$net getName]]
+  if {![llength $sta_net]} {
+    utl::warn FLW 853 "[$net getName] crosses the partition row and was not found by the timer"
+    continue
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[sta::sta_to_db_pin $pin] in [dict get $sides $far]} {
+      lappend loads $pin
+    }
+  }
+  set x [expr {double($driver_x) / $units}]
+  set south_y [expr {double($lane_bottom) / $units - 1.0}]
+  set north_y [expr {double($lane_top) / $units + 1.5}]
+  set near_y [expr {$driver_side eq "south" ? $south_y : $north_y}]
+  set far_y  [expr {$driver_side eq "south" ? $north_y : $south_y}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary_tag -net $sta_net -load_pins $loads \
+    -location [list $x $near_y] -buffer_name crossing_drive_${crossings}_ -net_name crossing_net_${crossings}_
+  set crossing [get_nets -of_objects [lindex $loads 0]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_tag -net $crossing -load_pins $loads \
+    -location [list $x $far_y] -buffer_name crossing_land_${crossings}_ -net_name crossing_out_${crossings}_
+  set_dont_touch $crossing
+  incr crossings
+}
+utl::info FLW 852 "$crossings nets across the partition row driven across by their own buffers"
+repair_design -verbose
+
 set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 
 # =============================================================================
