@@ -142,6 +142,16 @@ if {$arm_height < $arm_least} {
   utl::info FLW 812 "arm raised from $arm_height to $arm_least um to hold the SRAMs"
   set arm_height $arm_least
 }
+
+# The outline of RTL freeze bounds the die (the specification's 202,820 um2
+# as the L's bounding box). The sizing above gave 14 rows more than that
+# outline on the netlist of commit 8fbbe3f, and the bound takes them back.
+set die_area_bound 202820.0
+set arm_most [expr {floor(($die_area_bound / $bar_width - $bar_height) / $row_height) * $row_height}]
+if {$arm_height > $arm_most} {
+  utl::info FLW 813 [format "arm lowered from %.2f to %.2f um to keep the outline of RTL freeze" $arm_height $arm_most]
+  set arm_height $arm_most
+}
 set die_height [expr {$bar_height + $arm_height}]
 
 # =============================================================================
