@@ -36,8 +36,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 
 # Power-only layers, at the deck's widest single-width strap. The SRAM drop
 # of the second routed top arose mostly on M9 and M8 (run top-ir-sram), so M8
-# runs at a quarter of the bump pitch.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
+# runs at an eighth of the bump pitch.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 \
   -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - 0.8}]
 
