@@ -55,7 +55,7 @@ test-early-top: top-synth top-early-views
 # failing step doesn't stop the next: the verdict at the end weighs them all
 # against signoff/pending. A level's run is repeated only when its inputs
 # change.
-OWN_CHECKS := xprop scan-lane scan-top flat-timing targets
+OWN_CHECKS := floorplan-top xprop scan-lane scan-top flat-timing targets
 
 SIGNOFF_INPUTS := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/pending) design.json \
   designs/egret_lane.json signoff/pending

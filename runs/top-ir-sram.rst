@@ -103,3 +103,35 @@ The grid stage is to take M8 at 12.5 um pitch and 2.0 um width and M9 at
 6.25 um and M7 over the SRAMs for VDD only are the next steps if sign-off
 still reads over 2.4%. This change rebuilds the top from its grid stage and
 was not made in the run of record.
+
+Applied
+=======
+
+The grid stage took M8 and M9 at 2.0 um (commit 8fbbe3f), and the
+floorplan now centres each SRAM between a VDD and a VSS strap of M9, so that
+the end SRAMs no longer stand 22 um from their nearest strap of one rail.
+The top was also bounded by the outline of RTL freeze (commit e26583f), which
+lowered the arm by 3.78 um. The same PSM analysis with the standard-cell
+estimate, on the grid stage of run top-route-4, then compared two M8
+pitches:
+
+.. list-table:: Worst SRAM drop, PSM with the standard-cell estimate (mV)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - As built in run top-route-2
+     - 10.12 (u_hist_ram7)
+     - 9.39 (u_hist_ram0)
+   * - M8 2.0 um at 12.5 um, M9 2.0 um, SRAMs between straps
+     - 5.08 (u_hist_ram5)
+     - 6.28 (u_hist_ram6)
+   * - M8 2.0 um at 6.25 um, M9 2.0 um, SRAMs between straps
+     - 4.31 (u_hist_ram5)
+     - 4.81 (u_hist_ram6)
+
+Scaled by the ratio of run top-route-2's sign-off to its PSM estimate (2.64
+for VDD, 2.57 for VSS), the last row would read about 1.6% and 1.8%. The
+grid stage took M8 at 6.25 um (commit dae8b59), and run top-route-4 is built
+on it. These are estimates. Sign-off's figure is the judge.

@@ -1,12 +1,13 @@
 # =============================================================================
 # checks.mk
-# Own checks beyond sign-off: scan, four-state, flat timing, targets
+# Own checks: floorplan, scan, four-state, flat timing, targets
 # =============================================================================
 
 CHECK_REPOSITORY := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_BUILD      ?= $(CHECK_REPOSITORY)/build/checks
 CHECK_THREADS    ?= 3
 CHECK_PYTHON     ?= python3
+CHECK_OPENROAD   ?= openroad -python -no_splash -exit
 
 # =============================================================================
 # Inputs
@@ -30,9 +31,14 @@ CHECK_TOP_SPEF    ?= $(CHECK_REPOSITORY)/build/signoff/egret_cdr/parasitics/{cor
 # Targets
 # =============================================================================
 
-.PHONY: checks check-scan-lane check-scan-top check-xprop check-flat-timing check-targets
+.PHONY: checks check-floorplan-top check-scan-lane check-scan-top check-xprop check-flat-timing \
+  check-targets
 
-checks: check-xprop check-scan-lane check-scan-top check-flat-timing check-targets
+checks: check-floorplan-top check-xprop check-scan-lane check-scan-top check-flat-timing check-targets
+
+# The final database is routed, so its wires are held to the layers as well
+check-floorplan-top:
+	cd $(CHECK_REPOSITORY) && $(CHECK_OPENROAD) scripts/check_floorplan_top.py --routed $(CHECK_TOP_FINAL)
 
 check-scan-lane:
 	cd $(CHECK_REPOSITORY) && TMPDIR=/tmp $(CHECK_PYTHON) scripts/check_scan.py lane \
