@@ -81,7 +81,8 @@ signoff: signoff-lane signoff-top
 	$(PYTHON) scripts/signoff_verdict.py --pending signoff/pending \
 	  --level egret_lane=build/signoff/egret_lane/report.json \
 	  --level egret_cdr=build/signoff/egret_cdr/report.json \
-	  $(foreach check,$(OWN_CHECKS),--check $(check)=$(CHECK_BUILD)/$(check).status)
+	  $(foreach check,$(OWN_CHECKS),--check $(check)=$(CHECK_BUILD)/$(check).status) \
+	  --check phy-budgets=$(CHECK_BUILD)/flat_timing/phy-budgets.status
 
 # =============================================================================
 # Layout

@@ -544,19 +544,23 @@ Lanes 4 to 7 send about 1,100 signals west through the band under the notch
 layers at the top are M2, M4 and M6, and no horizontal layer is free above a
 partition, so the band is sized for these wires on M4 and M6 at half their
 track capacity (18.2 tracks per um), about 65 um. The eight SRAMs (8.36 x
-33.6 um, all pins on the west edge on M4) stand in the left arm beside their
-histogram engines, so that they block no band track. The arm also holds
-egret_align, egret_read_port along its north edge and egret_apb along its
-west edge. ``mc_*`` pins leave the arm's north edge, APB and scan pins the west
-edge, and clk_core enters at the east end of the arm's north edge.
+33.6 um, all pins on the west edge on M4) stand in the left arm's bottom row
+beside their histogram engines, so that they block no band track. Each SRAM
+is centred between a VDD and a VSS strap of M9, so that bumps of both rails
+feed it from either side. The arm also holds egret_read_port's output
+registers along its north edge and egret_apb along its west edge, within a
+partition's width of it. egret_align stands in the band, beside the
+partitions' core-side pins whose data it takes. ``mc_*`` pins leave the arm's
+north edge, APB and scan pins the west edge, and clk_core enters at the east
+end of the arm's north edge.
 
 The outline is sized from the synthesized areas at 52% utilization over
-the L, counting standard cells, taps, SRAMs and partitions. With the
-partition 128 um tall, the bar is 611.7 x 199.5 um (a 5.9 um strip, the
-partitions at a pitch of 76.032 um and a band of 63.5 um for 1,156 wires) and
-the arm 307.6 x 132.0 um. The first estimate, with 96 um partitions, was a
-bar of 656 x 167 um and an arm of 336 x 38 um. The outline joins the limits
-at RTL freeze.
+the L, counting standard cells, taps, SRAMs and partitions, and is bounded by
+the outline of RTL freeze, 202,820 um2 as the L's bounding box. With the
+partition 129.33 um tall, the bar is 611.7 x 200.9 um (a 5.9 um strip, the
+partitions at a pitch of 76.032 um and a band of 63.45 um for 1,156 wires)
+and the arm 307.6 x 130.7 um, which is 52.3% over the L. The first estimate,
+with 96 um partitions, was a bar of 656 x 167 um and an arm of 336 x 38 um.
 
 Clock trees
 -----------
@@ -572,8 +576,14 @@ Power
 -----
 
 The top routes signals on M1 to M7, and M8 and M9 carry only power. The
-top's grid is fed from bumps on M9 at a pitch of about 50 um and joins each
-partition's M6 straps from M7.
+top's grid is fed from bumps on M9 at a pitch of 50 um for each rail, VSS
+halfway between two VDD bumps, each on a 16 um pad over its strap, and joins
+each partition's M6 straps from M7. M9 straps of 2.0 um stand every 25 um,
+alternately VDD and VSS, and M8 straps of 2.0 um every 6.25 um. The SRAM drop
+decided the M8 pitch: in a static analysis of the grid with the SRAMs at 3 mW
+and a uniform estimate of the standard cells, M8 at 6.25 um in place of
+12.5 um took the worst SRAM's drop from 5.08 to 4.31 mV on VDD and from 6.28 to
+4.81 mV on VSS (run top-ir-sram).
 
 Budgets
 =======
@@ -590,6 +600,8 @@ Uncertainty                              setup 27 ps, hold 8 ps, every clock and
 On-chip variation                        5% early and late, cells and nets
 Port delays (func)                       PHY in and out 360 ps, controller out 445 ps, APB in and out
                                          2.5 ns, against the mean clock arrival
+Top port allowance                       75 ps in and out, added to the PHY budgets in the
+                                         partition's constraints (435 ps)
 Pointer buses                            write pointer 300 ps, read pointer 700 ps to the first
                                          synchronizer stage; 120 ps bit to bit, SS and FF
 Insertion delay                          clk_core 595 ps from its port to any register or SRAM
@@ -609,6 +621,38 @@ half the skew and 5% on the rest). EB_DEPTH is set after the first synthesis to
 come nearest the cell estimate. An entry costs about 430 cells, so the depth
 moves a partition by about 3% for each step of two; every depth in range is
 functionally valid.
+
+The PHY budgets hold at the top's ports, while the registers that take and
+launch the data stand inside the partitions. Between port and partition pin
+each PHY signal passes a port buffer in the south strip, and the top's hold
+repair puts a second buffer on two inputs of each lane. The partition's
+constraints add the top port allowance to both budgets, so that a partition
+that meets them meets 360 ps at the top's ports. The allowance was derived
+from the worst delay between a PHY port and its partition pin over the eight
+lanes, at SS with 5% OCV, on the databases of run top-route-3 (commit
+8534bf5). It is the placement figure of 62.9 ps plus 10 ps for routing,
+about 2.5 times the largest change that routing made there, rounded up to
+75 ps, and it covers one hold buffer on any PHY input. The top's load on a partition output pin, at most 1.6 fF of routed
+wire and a buffer input, stays below the 5 fF that the partition's
+constraints set, so the partition's own output delay holds at the top.
+
+The worst delays between port and partition pin are listed below in ps.
+
+==============================  =================  ===================  =========================
+Path                            Placement          Global routes        Extracted after routing
+==============================  =================  ===================  =========================
+Input, port buffer alone        42.0               43.6                 41.2
+Input with a hold buffer        62.9               66.7                 62.7
+Output                          48.9               49.4                 48.4
+==============================  =================  ===================  =========================
+
+The bit-to-bit skew of a pointer bus is the largest difference, over any two
+bits and a bit with itself, between the latest arrival of one bit at its
+first synchronizer stage and the earliest arrival of the other, each with
+the 5% derates. The launch clock path that the two bits share, up to the pin
+where their clock paths part, is counted once, as clock reconvergence
+pessimism removal does, so only the separate clock branches and the data
+paths count early and late.
 
 Verification
 ============
@@ -633,3 +677,8 @@ Every flow stage reports, for each mode, how many timing endpoints of each
 clock are checked and how many are untested with the reason, and the worst
 path of each clock, as Timing Report Basics asks in its sections on
 report_analysis_coverage and on path groups.
+
+Flat timing of both levels also holds the PHY budgets in func mode at SS and
+FF. For each lane it gives the worst setup and hold slack of the PHY input
+and output paths, counted from the mean rclk arrival over the lane's
+registers, and that mean arrival, and passes or fails them as phy-budgets.

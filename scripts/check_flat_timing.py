@@ -15,6 +15,11 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 SCRIPT     = REPOSITORY / "scripts/check_flat_timing.tcl"
 
 
+PHY_KINDS  = ("input", "output")
+PHY_CHECKS = ("setup", "hold")
+PHY_STATUS = "phy-budgets.status"
+
+
 class CheckError(Exception):
     pass
 
@@ -35,6 +40,7 @@ def run_session(arguments, mode, corner, folder):
                        FLAT_TOP_SPEF=arguments.top_spef.format(corner=corner),
                        FLAT_IDEAL_CLOCKS="1" if arguments.ideal_clocks else "0",
                        FLAT_CONSTRAINTS=str(arguments.constraints),
+                       FLAT_PHY_BUDGET="" if arguments.phy_budget is None else str(arguments.phy_budget),
                        FLAT_UNTESTED=str(untested))
     command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", str(SCRIPT)]
     try:
@@ -48,7 +54,7 @@ def run_session(arguments, mode, corner, folder):
         raise CheckError(f"{mode} {corner}: sta ended with exit code {result.returncode}, see {log}: "
                          f"{' '.join(errors[-3:])}")
 
-    session = {"slack": {}, "checked": {}, "untested": {}, "counts": {}}
+    session = {"slack": {}, "checked": {}, "untested": {}, "counts": {}, "phy": {}, "phy_clock": {}}
     finished = False
     for number, line in enumerate(open(log), 1):
         if not line.startswith("FLAT "):
@@ -61,6 +67,10 @@ def run_session(arguments, mode, corner, folder):
                 session["checked"][fields[2]] = int(fields[3])
             elif fields[1] == "untested" and len(fields) == 5:
                 session["untested"][(fields[2], fields[3])] = int(fields[4])
+            elif fields[1] == "phy" and len(fields) == 6 and fields[3] in PHY_KINDS and fields[4] in PHY_CHECKS:
+                session["phy"][(fields[2], fields[3], fields[4])] = float(fields[5])
+            elif fields[1] == "phy_clock" and len(fields) == 8:
+                session["phy_clock"][fields[2]] = [float(value) for value in fields[3:7]] + [int(fields[7])]
             elif fields[1] == "done" and len(fields) == 2:
                 finished = True
             elif len(fields) == 3:
@@ -76,6 +86,50 @@ def run_session(arguments, mode, corner, folder):
         reason, name = line.split(" ", 1)
         session["untested_names"][name] = reason
     return session
+
+
+# =============================================================================
+# PHY budgets
+# =============================================================================
+
+# Worst slack of each lane's PHY input and output paths in func mode at SS and
+# FF, against the SDC's budgets from the mean rclk arrival, which in a flat
+# run counts the registers inside the partition copy
+def phy_budgets(sessions):
+    failures = []
+    corners = [corner for corner in ("SS", "FF") if ("func", corner) in sessions]
+    for corner in ("SS", "FF"):
+        if corner not in corners:
+            failures.append(f"PHY budgets: func mode was not timed at {corner}")
+
+    print()
+    print("PHY budgets, func mode: worst slack in ps; rclk arrival in ps, mean over all registers and over the port registers")
+    print(f"{'corner':<6} {'lane':<8} {'in setup':>9} {'in hold':>8} {'out setup':>9} {'out hold':>8} "
+          f"{'mean':>7} {'port mean':>9} {'earliest':>8} {'latest':>7} {'registers':>9}")
+    for corner in corners:
+        session = sessions[("func", corner)]
+        lanes = session["counts"]["lanes"]
+        names = sorted(session["phy_clock"])
+        reported = {lane for lane, _, _ in session["phy"]}
+        if len(names) != lanes or reported != set(names):
+            failures.append(f"PHY budgets at {corner}: the session reported {len(reported)} and {len(names)} "
+                            f"of {lanes} lanes")
+        for lane in names:
+            slacks = []
+            for kind in PHY_KINDS:
+                for check in PHY_CHECKS:
+                    value = session["phy"].get((lane, kind, check))
+                    slacks.append(value)
+                    if value is None:
+                        failures.append(f"PHY budgets at {corner}: no {kind} {check} slack for {lane}")
+                    elif value < 0:
+                        failures.append(f"PHY budgets at {corner}: {kind} {check} slack of {lane} is {value:.1f} ps")
+            mean, port_mean, earliest, latest, registers = session["phy_clock"][lane]
+            print(f"{corner:<6} {lane:<8} "
+                  + " ".join(f"{'-' if value is None else f'{value:.1f}':>{width}}"
+                             for value, width in zip(slacks, (9, 8, 9, 8)))
+                  + f" {mean:>7.1f} {port_mean:>9.1f} {earliest:>8.1f} {latest:>7.1f} {registers:>9}")
+    return failures
 
 
 # =============================================================================
@@ -95,6 +149,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--ideal-clocks", action="store_true",
                         help="for databases without clock trees; no verdict on clocks is then meaningful")
+    parser.add_argument("--phy-budget", type=float,
+                        help="ps: the PHY ports' -max delays in func mode instead of the SDC's, to test the check")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
@@ -119,6 +175,7 @@ def main():
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
+    (folder / PHY_STATUS).write_text("1\n")
 
     sessions = {}
     for corner in arguments.corners:
@@ -193,9 +250,22 @@ def main():
         if len(never) > 10:
             failures.append(f"{corner}: {len(never) - 10} more endpoints unchecked or undriven")
 
+    # PHY budgets across both levels
+    phy_failures = phy_budgets(sessions)
+    failures += phy_failures
+
     print()
     for failure in failures:
         print(f"FAIL: {failure}")
+
+    # The PHY budgets carry a verdict of their own
+    if arguments.ideal_clocks:
+        print(f"phy-budgets NOT JUDGED: ideal clocks, {len(phy_failures)} failures")
+    elif phy_failures:
+        print(f"phy-budgets FAIL: {len(phy_failures)} failures")
+    else:
+        print("phy-budgets PASS")
+        (folder / PHY_STATUS).write_text("0\n")
 
     # Ideal clocks only test the check: slack and port budgets are not those of
     # a built tree, so such a run never passes

@@ -194,6 +194,26 @@ puts $text
 if {$failed} {
   error "$sdc: $message"
 }
+
+# The lane number of a partition copy
+proc flat::lane_number {lane} {
+  if {![regexp {^u_lane(\d+)$} $lane -> number]} {
+    error "partition copy $lane has no lane number"
+  }
+  return $number
+}
+
+# A PHY budget other than the SDC's, to test the check
+set phy_budget [expr {[info exists ::env(FLAT_PHY_BUDGET)] ? $::env(FLAT_PHY_BUDGET) : ""}]
+if {$phy_budget ne "" && $mode eq "func"} {
+  foreach lane $lanes {
+    set number [flat::lane_number $lane]
+    set outside [at_mean_arrival rclk$number]
+    set_input_delay  {*}$outside -max $phy_budget [get_ports phy${number}_symbols*]
+    set_output_delay {*}$outside -max $phy_budget [get_ports "phy${number}_phase* phy${number}_threshold*"]
+  }
+  puts "PHY budgets set to $phy_budget ps"
+}
 puts "FLAT sdc_warnings [regexp -all -line {^Warning} $text]"
 puts "FLAT converted $flat::converted"
 puts "FLAT top_exceptions $flat::top_applied"
@@ -499,6 +519,95 @@ foreach group $groups {
       report_checks -path_group [list $group] -path_delay $side -group_path_count 1 \
         -format full_clock_expanded -fields {slew cap fanout} -digits 1
     }
+  }
+}
+
+# =============================================================================
+# PHY budgets
+# =============================================================================
+
+# The registers on either side of a lane's PHY ports: those that take the
+# inputs and those that launch the outputs
+proc flat::port_register_clock_pins {inputs outputs} {
+  set pins {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $end endpoint]
+  }
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 8] {
+    lappend pins [get_property $end startpoint]
+  }
+  set cells {}
+  foreach pin $pins {
+    if {![get_property $pin is_port]} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  set found [dict create]
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[get_property $pin is_register_clock]} {
+        dict set found [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# The budgets of the lane's own PHY ports count from the mean arrival of its
+# rclk over the flat registers, all of which stand inside the partition copy
+if {$mode eq "func"} {
+  foreach lane $lanes {
+    set number [flat::lane_number $lane]
+    set clock rclk$number
+    set inputs [get_ports -quiet phy${number}_symbols*]
+    set outputs [get_ports -quiet "phy${number}_phase* phy${number}_threshold*"]
+    if {![llength $inputs] || ![llength $outputs]} {
+      error "$lane has no PHY ports phy${number}_*"
+    }
+
+    foreach {kind side check} {input max setup input min hold output max setup output min hold} {
+      if {$kind eq "input"} {
+        set ends [find_timing_paths -from $inputs -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      } else {
+        set ends [find_timing_paths -to $outputs -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      }
+      if {![llength $ends]} {
+        error "no constrained $check path on the $kind PHY ports of $lane"
+      }
+      set end [lindex $ends 0]
+      set target [$end target_clk]
+      if {$target eq "NULL" || [get_name $target] ne $clock} {
+        error "the worst $check path on the $kind PHY ports of $lane is not checked against $clock"
+      }
+      puts [format "FLAT phy %s %s %s %.1f" $lane $kind $check [sta::time_sta_ui [$end slack]]]
+      puts ""
+      puts "Worst $check path on the $kind PHY ports of $lane, $mode, $corner"
+      if {$kind eq "input"} {
+        report_checks -from $inputs -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+      } else {
+        report_checks -to $outputs -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+      }
+    }
+
+    # Mean over every register of the clock, which the budgets count from,
+    # and the spread of the port registers around it
+    set mean [mean_clock_arrival $clock]
+    set arrivals {}
+    foreach pin [flat::port_register_clock_pins $inputs $outputs] {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $times $clock]} {
+        error "[get_full_name $pin] takes PHY data and has no $clock arrival"
+      }
+      foreach {scene seconds} [dict get $times $clock] {
+        lappend arrivals [sta::time_sta_ui $seconds]
+      }
+    }
+    if {![llength $arrivals]} {
+      error "no registers found on the PHY ports of $lane"
+    }
+    puts [format "FLAT phy_clock %s %.1f %.1f %.1f %.1f %d" $lane $mean \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
   }
 }
 

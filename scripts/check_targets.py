@@ -36,7 +36,7 @@ TREE_FANOUT           = 64
 
 
 # Fields of each kind of report line
-FIELDS = {"cells": 3, "area": 6, "estimated": 2, "pointer": 6, "clock": 6, "tree": 2}
+FIELDS = {"cells": 3, "area": 6, "estimated": 2, "pointer": 7, "clock": 6, "tree": 2}
 
 
 class CheckError(Exception):
@@ -148,14 +148,16 @@ def timing_figures(table, arguments, corner, netlists, top, spefs, folder, reaso
     if len(pointers) != expected:
         raise CheckError(f"{corner}: {len(pointers)} Gray pointer buses measured, not {expected}")
 
-    for lane, kind, bits, bound, skew in pointers:
+    for lane, kind, bits, bound, skew, shared in pointers:
         bound = float(bound)
         skew = float(skew)
         limit = POINTER_BOUND_PS[kind]
         table.add(f"{corner} {lane} {kind} pointer bound ({bits} bits)", f"{bound:.1f} ps", f"{limit:.0f} ps",
                   bound <= limit, reasons.get("wires"))
-        table.add(f"{corner} {lane} {kind} pointer skew", f"{skew:.1f} ps", f"{POINTER_SKEW_PS:.0f} ps",
-                  skew <= POINTER_SKEW_PS, reasons.get("ideal") or reasons.get("wires"))
+        table.add(f"{corner} {lane} {kind} pointer skew", f"{skew:.1f} ps", f"{arguments.pointer_skew:.0f} ps",
+                  skew <= arguments.pointer_skew, reasons.get("ideal") or reasons.get("wires"))
+        table.add_info(f"{corner} {lane} {kind} pointer skew, shared clock path late and early",
+                       f"{float(shared):.1f} ps")
 
     names = {clock for clock, *_ in clocks}
     wanted = ["clk_core"] + (["rclk"] if top == "egret_lane" else [f"rclk{lane}" for lane in range(8)])
@@ -198,10 +200,14 @@ def main():
                         help="the partition's Liberty view, to estimate the top's parasitics")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--pointer-skew", type=float, default=POINTER_SKEW_PS,
+                        help="ps: the pointer buses' bit-to-bit skew limit, lower only to test the check")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
+    if arguments.pointer_skew > POINTER_SKEW_PS:
+        raise CheckError(f"--pointer-skew {arguments.pointer_skew:g} is above the specification's {POINTER_SKEW_PS:.0f} ps")
     for tool in ("openroad", "sta"):
         if shutil.which(tool) is None:
             raise CheckError(f"{tool} is not on PATH")

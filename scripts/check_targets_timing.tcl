@@ -127,15 +127,91 @@ foreach clock [array names largest] {
 
 # Bound: the longest path from a pointer register's clock pin to its first
 # synchronizer stage, clock latency left out, found as the slack against a
-# bound of the same form as the partition's own. Skew: the latest arrival of
-# any bit at that stage less the earliest of any bit, launch clock skew
-# included. Both are taken with the constraints' derates. Without a tree the
-# clocks are left ideal here, since an unbuffered clock net says nothing.
+# bound of the same form as the partition's own. Skew: for any two bits, the
+# latest arrival of one at its first stage less the earliest of the other,
+# both with the constraints' derates, with the launch clock path that the two
+# share counted once. Without a tree the clocks are left ideal here, since an
+# unbuffered clock net says nothing.
 if {!$tree_built} {
   unset_propagated_clock [all_clocks]
 }
 
+# The latest (max) or earliest (min) path at a pin: {arrival pins clock edge},
+# pins from the clock source on
+proc extreme_path {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> clock mark]} continue
+      set arrival [$path arrival]
+      if {![llength $found] || ($side eq "max" ? $arrival > [lindex $found 0] : $arrival < [lindex $found 0])} {
+        set found [list $arrival [lreverse [$path pins]] $clock $mark]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $found]} {
+    error "no arrival at [get_full_name $pin]"
+  }
+  return $found
+}
+
+# The launch clock part of a path's pins, up to the register's clock pin
+proc launch_clock_pins {pins} {
+  set part {}
+  foreach pin $pins {
+    lappend part $pin
+    if {[get_property $pin is_register_clock]} {
+      return $part
+    }
+  }
+  error "the path to [get_full_name [lindex $pins end]] passes no register clock pin"
+}
+
+# The spread between the latest and earliest arrival of a clock edge at a pin
+# of its tree, the least over the pin's transitions
+proc clock_spread {pin clock mark} {
+  set vertex [lindex [$pin vertices] 0]
+  set spread ""
+  foreach transition {rise fall} {
+    set times {}
+    foreach side {max min} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name edge]
+            && $name eq $clock && $edge eq $mark} {
+          dict lappend times $side [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if {[dict exists $times max] && [dict exists $times min]} {
+      set value [expr {[tcl::mathfunc::max {*}[dict get $times max]] - [tcl::mathfunc::min {*}[dict get $times min]]}]
+      set spread [expr {$spread eq "" ? $value : min($spread, $value)}]
+    }
+  }
+  if {$spread eq ""} {
+    error "no arrival of $clock at [get_full_name $pin] on both sides"
+  }
+  return $spread
+}
+
+# The last pin that two launch clock paths share, "" for none
+proc common_pin {first second} {
+  set common ""
+  foreach one $first other $second {
+    if {$one eq "" || $other eq "" || [get_full_name $one] ne [get_full_name $other]} break
+    set common $one
+  }
+  return $common
+}
+
 proc pointer_figures {lane kind launch capture limit} {
+  global tree_built
   set cells [get_cells -quiet $lane$launch]
   set pins [get_pins -quiet $lane$capture]
   if {![llength $cells] || [llength $pins] != [llength $cells]} {
@@ -150,17 +226,62 @@ proc pointer_figures {lane kind launch capture limit} {
     }
     set bound [expr {max($bound, $limit - [sta::time_sta_ui [[lindex $ends 0] slack]])}]
   }
+
+  # Latest and earliest arrival of each bit, and its launch clock path
   set late {}
   set early {}
+  set launch_edges {}
   foreach pin $pins {
-    foreach edge {rise fall} {
-      lappend late [get_property $pin arrival_max_$edge]
-      lappend early [get_property $pin arrival_min_$edge]
+    foreach side {max min} {
+      lassign [extreme_path $pin $side] arrival path_pins clock mark
+      if {"$clock $mark" ni $launch_edges} {
+        lappend launch_edges "$clock $mark"
+      }
+      set entry [list $arrival [launch_clock_pins $path_pins] [get_full_name $pin]]
+      if {$side eq "max"} {
+        lappend late $entry
+      } else {
+        lappend early $entry
+      }
     }
   }
-  set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
-  puts [format "TARGET pointer %s %s %d %.1f %.1f" [expr {$lane eq "" ? "lane" : [string trimright $lane /]}] \
-    $kind [llength $pins] $bound $skew]
+  if {[llength $launch_edges] != 1} {
+    error "$lane: the $kind pointer bits are launched by [join $launch_edges {, }], not one clock edge"
+  }
+  lassign [lindex $launch_edges 0] clock mark
+
+  # Every pair of bits, a bit with itself too, with the spread of their
+  # shared clock path taken off
+  set skew -1e30
+  set worst {}
+  foreach latest $late {
+    lassign $latest late_arrival late_clock late_name
+    foreach earliest $early {
+      lassign $earliest early_arrival early_clock early_name
+      set common [common_pin $late_clock $early_clock]
+      if {$common ne ""} {
+        set credit [clock_spread $common $clock $mark]
+      } elseif {!$tree_built} {
+        set credit 0.0
+      } else {
+        error "the launch clock paths to $late_name and $early_name share no pin"
+      }
+      set value [expr {$late_arrival - $early_arrival - $credit}]
+      if {$value > $skew} {
+        set skew $value
+        set worst [list $late_name $early_name [expr {$common eq "" ? "none" : [get_full_name $common]}] $credit]
+      }
+    }
+  }
+  set skew [sta::time_sta_ui $skew]
+  set pessimistic [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}[lmap entry $late {lindex $entry 0}]] \
+    - [tcl::mathfunc::min {*}[lmap entry $early {lindex $entry 0}]]}]]
+  lassign $worst late_name early_name common credit
+  puts [format "Pointer skew %s %s: %.1f ps, %s late against %s early, shared clock path to %s (%.1f ps)" \
+    [expr {$lane eq "" ? "lane" : [string trimright $lane /]}] $kind $skew $late_name $early_name $common \
+    [sta::time_sta_ui $credit]]
+  puts [format "TARGET pointer %s %s %d %.1f %.1f %.1f" [expr {$lane eq "" ? "lane" : [string trimright $lane /]}] \
+    $kind [llength $pins] $bound $skew $pessimistic]
 }
 
 foreach lane $lanes {

@@ -50,10 +50,14 @@ source /opt/signoff/sdc.tcl
 
 set rclk_outside [at_mean_arrival rclk]
 
-set_input_delay  {*}$rclk_outside -max 360 [get_ports phy_symbols*]
-set_input_delay  {*}$rclk_outside -min 0   [get_ports phy_symbols*]
-set_output_delay {*}$rclk_outside -max 360 [get_ports {phy_phase* phy_threshold*}]
-set_output_delay {*}$rclk_outside -min 0   [get_ports {phy_phase* phy_threshold*}]
+# The budgets hold at the top's ports, past its port buffer and wire to this pin
+set top_port_allowance 75
+set phy_outside        [expr {360 + $top_port_allowance}]
+
+set_input_delay  {*}$rclk_outside -max $phy_outside [get_ports phy_symbols*]
+set_input_delay  {*}$rclk_outside -min 0            [get_ports phy_symbols*]
+set_output_delay {*}$rclk_outside -max $phy_outside [get_ports {phy_phase* phy_threshold*}]
+set_output_delay {*}$rclk_outside -min 0            [get_ports {phy_phase* phy_threshold*}]
 
 # The acknowledges come from rclk registers and are synchronized at the top
 set_output_delay {*}$rclk_outside -max 500 [get_ports {cfg_ack stat_ack}]
