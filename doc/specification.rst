@@ -654,6 +654,108 @@ where their clock paths part, is counted once, as clock reconvergence
 pessimism removal does, so only the separate clock branches and the data
 paths count early and late.
 
+Constraints
+===========
+
+Endpoints cut by exceptions". The specification read at commit c100da7
+   has no constraints section. If none is added, this text fits as a new
+   top-level section "Constraints" between "Budgets" and "Verification",
+   with the subsection title kept.
+
+Endpoints cut by exceptions
+---------------------------
+
+Each mode's stage report counts the endpoints that every clock checks for
+setup and lists the rest as untested with a reason. An endpoint that one
+mode's exceptions leave without a setup check must be checked in the other
+mode, and the report fails when an endpoint is unconstrained in both. Only
+the top's constraints cut setup checks. The cuts are listed below by mode
+and interface, with the counts of the top's detailed-route stage report in
+run top-route-3.
+
+=====  ==================  ==========================================  =====  ===========================================
+Mode   Interface           Endpoints                                   Count  Exception
+=====  ==================  ==========================================  =====  ===========================================
+shift  PHY inputs          phy_symbols pins of u_lane0 to u_lane7      3,200  set_false_path -from $functional_inputs
+shift  functional outputs  mc_*, apb_prdata, apb_pready, apb_pslverr,  5,555  set_false_path -to $functional_outputs
+                           phyL_phase, phyL_threshold
+func   scan inputs         scan_in pins of the partitions, SI of the      20  set_false_path -from [get_ports scan_in*]
+                           first flop of chains 16 to 19
+func   scan outputs        scan_out[19:0]                                 20  set_false_path -to [get_ports scan_out*]
+=====  ==================  ==========================================  =====  ===========================================
+
+Shift mode
+~~~~~~~~~~
+
+In shift mode scan_clk is the only clock and scan_enable holds every scan
+flop on SI. The reason written with the exception is that nothing a
+functional input carries is then captured, and that the functional outputs
+only toggle with the chains. The functional inputs are phyL_symbols and the
+APB inputs, and the outputs are phyL_phase, phyL_threshold, mc_*,
+apb_prdata, apb_pready and apb_pslverr.
+
+Cutting the paths from the functional inputs leaves untested only the
+endpoints that no other path reaches. At the top these are the partitions'
+phy_symbols pins, 400 in each of eight partitions, 3,200 in all. The
+registers of egret_apb that the APB inputs reach are reached by other paths
+too, so they stay checked. The partition's view checks each phy_symbols pin
+against its rclk pin, where the input registers stand, so in functional mode
+these pins are 400 of the 890 endpoints of each rclkL group and are timed
+against the PHY input budget. They are not clk_core registers. The report
+lists them under scan_clk, the clock on every partition clock pin in shift
+mode, and it takes the domain of a partition pin from the partition's first
+clock pin, which is clk_core.
+
+The 5,555 cut outputs are the 1,600 bits of mc_read_data, mc_read_valid, 34
+APB outputs and 8 x (70 + 420) PHY outputs. Each is timed against its budget
+in functional mode.
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+In functional mode scan_enable holds every scan flop on D. The written
+reason is that nothing on scan_in is then captured, that scan_out carries no
+data, and that the scan ports have no budget. The cut leaves untested the 16
+scan_in pins of the partitions, the SI pins of the first flops of the top's
+chains 16 to 18 on clk_core and of chain 19 on pclk, and the 20 scan_out
+ports. In shift mode the same pins are bounded by a set_max_delay of
+2,000 ps from scan_in and to scan_out, half a scan_clk period for the wire
+between a port and its end of the chain.
+
+Partition
+~~~~~~~~~
+
+The partition's constraints cut no setup check in either mode. Its crossings
+and asynchronous ports are bounded by set_max_delay and counted in the
+report's path delay group (312 endpoints in functional mode and 90 in shift
+mode in run top-route-3), and its other exceptions cut hold only. The 47
+untested endpoints of its shift report are held by case analysis and not cut
+by an exception. They are 44 scan-enable buffers whose every load is an SE
+pin held at 1, and the reset bypass gate of each of the three reset
+synchronizers under scan_mode.
+
+Hold cuts
+~~~~~~~~~
+
+An endpoint whose hold check alone is cut stays in the checked count, so
+neither level's report counts hold cuts. They cover the crossings of both
+levels, the raw resets and the held configuration and status data. In shift
+mode three further groups, two in the partition and one at the top, have
+their hold cut, because their hold would follow only the difference between
+two trees that scan_clk drives at once.
+
+- In the partition, the first stages of the four synchronizers of
+  u_elastic_buffer, and the read register's D pins from the buffer entries.
+  The clk_core tree ends about 170 ps before the rclk tree in the partition
+  alone and about 250 ps after it at the top.
+- At the top, the D pins of u_apb/u_core_registers from the core-side
+  request, write and register flops, which the clk_core tree reaches about
+  480 ps after the pclk tree.
+
+Each chain keeps to one tree, so no shift data crosses these paths, and
+setup stays timed. The scan shift simulation passes chain bits through each
+of these flops with scan_enable at 1.
+
 Verification
 ============
 
