@@ -10,11 +10,12 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 include flow/top.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/coverage.mk
 
 .PHONY: all test test-model test-function test-lane-flow test-early-lane \
-  test-early-top model-check place pictures clean signoff signoff-lane signoff-top
+  test-early-top model-check place pictures clean signoff signoff-lane signoff-top handoff
 
 all: place
 

@@ -1,0 +1,153 @@
+# =============================================================================
+# handoff.tcl
+# Hand-off abstract, timing view or parasitics of one level
+# =============================================================================
+
+set repository [file normalize [file join [file dirname [info script]] ..]]
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set level      $::env(HANDOFF_LEVEL)
+set step       $::env(HANDOFF_STEP)
+set output     $::env(HANDOFF_OUTPUT)
+
+set_thread_count $::env(HANDOFF_THREADS)
+source $platform/liberty_suppressions.tcl
+
+# =============================================================================
+# Libraries of one corner
+# =============================================================================
+
+# Each corner has a session of its own. With several corners loaded, the fast
+# view would carry the slow clock-to-output and hide hold misses outside.
+if {$step eq "liberty"} {
+  set corner     $::env(HANDOFF_CORNER)
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt $::env(HANDOFF_VT) {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+  }
+
+  # The SRAM has a typical view only, the partition one for each corner
+  if {$level eq "egret_cdr"} {
+    read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty $::env(HANDOFF_LANE_VIEWS)/egret_lane_$corner.lib
+  }
+}
+
+read_db $::env(HANDOFF_SOURCE)/final.odb
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# The platform's rules hold a single extraction model, so one SPEF serves
+# every corner, as in the stages' own timing
+if {$step eq "parasitics"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $output/$level.spef.partial
+  if {![file exists $output/$level.spef.partial]} {
+    utl::error FLW 704 "$level: no parasitics extracted from $::env(HANDOFF_SOURCE)/final.odb"
+  }
+  file rename -force $output/$level.spef.partial $output/$level.spef
+}
+
+# =============================================================================
+# Abstract
+# =============================================================================
+
+if {$step eq "abstract"} {
+  set partial $output/$level.lef.partial
+  write_abstract_lef -bloat_occupied_layers $partial
+
+  # Outline of the die, corners in microns
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set corners [[$block getDieAreaPolygon] getPoints]
+  set outline {}
+  for {set index 0} {$index < [$corners size]} {incr index} {
+    set point [$corners get $index]
+    lappend outline [expr {[$point x] / double($dbu)}] [expr {[$point y] / double($dbu)}]
+  }
+  if {[lrange $outline 0 1] eq [lrange $outline end-1 end]} {
+    set outline [lrange $outline 0 end-2]
+  }
+
+  # write_abstract_lef gives the die's bounding box as SIZE and as the
+  # obstruction of each layer, which would close the notch of an L. Each of
+  # those obstructions becomes the outline, and the outline is added on the
+  # OVERLAP layer.
+  if {[llength $outline] > 8} {
+    set box  [$block getDieArea]
+    set full [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+    set file [open $partial]
+    set text [read $file]
+    close $file
+    set start [string first "\n  OBS\n" $text]
+    set end   [string first "\n  END\nEND $level\n" $text $start]
+    if {$start < 0 || $end < 0} {
+      utl::error FLW 701 "$partial: no obstructions of $level"
+    }
+
+    set lines {}
+    set replaced 0
+    foreach line [split [string range $text $start [expr {$end - 1}]] "\n"] {
+      if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> indent x0 y0 x1 y1]
+          && [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] eq $full} {
+        set line "${indent}POLYGON $outline ;"
+        incr replaced
+      }
+      lappend lines $line
+    }
+    if {!$replaced} {
+      utl::error FLW 702 "$partial: no obstruction over the bounding box"
+    }
+
+    # The kit's technology LEF defines no OVERLAP layer. OpenROAD warns of it
+    # (ODB-0176) and drops every obstruction after it, so the shape goes last.
+    lappend lines "    LAYER OVERLAP ;" "     POLYGON $outline ;"
+
+    set file [open $partial w]
+    puts -nonewline $file [string range $text 0 [expr {$start - 1}]]
+    puts -nonewline $file [join $lines "\n"]
+    puts -nonewline $file [string range $text $end end]
+    close $file
+    utl::info FLW 703 "$level: outline of [expr {[llength $outline] / 2}] corners on $replaced obstruction layers and OVERLAP"
+  }
+
+  file rename -force $partial $output/$level.lef
+}
+
+# =============================================================================
+# Timing view
+# =============================================================================
+
+if {$step eq "liberty"} {
+  read_spef $output/$level.spef
+
+  # The functional SDC is read without its port drivers, derates and
+  # uncertainty. A driver would add its delay to every arc of the model, and
+  # the user of the view applies its own derates and uncertainty.
+  set file [open $repository/sdc/${level}_func.sdc]
+  set text [string map {"\\\n" " "} [read $file]]
+  close $file
+  set kept {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $line]} continue
+    lappend kept $line
+  }
+  set constraints [file join $::env(TMPDIR) handoff_[pid].sdc]
+  set file [open $constraints w]
+  puts $file [join $kept "\n"]
+  close $file
+
+  set ::clock_tree_built 1
+  source $constraints
+  file delete $constraints
+
+  set partial $output/${level}_$corner.lib.partial
+  write_timing_model -library_name ${level}_$corner -cell_name $level $partial
+  file rename -force $partial $output/${level}_$corner.lib
+}
