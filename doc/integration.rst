@@ -13,12 +13,17 @@ edge of its arm and is configured through an APB4 port on the west edge of
 the arm. The partition ``egret_lane`` is placed eight times inside it and is
 not meant for use outside it.
 
-The block is handed off as its GDS, with the partition's layout merged in,
-the DEF and netlist of its final database, SPEF for each corner from its
-sign-off run and the SDC of each mode. The flow writes no abstract or timing
-model of the top. The partition's LEF abstract and its Liberty views at the
-slow, typical and fast corners are used inside the top only. None of these
-views is committed, and ``make signoff`` builds them all from the
+``make handoff`` writes the views of each level from its final database
+into build/handoff/egret_cdr and build/handoff/egret_lane: the GDS (the
+top's with the partition's layout merged in), a LEF abstract (the top's with
+its L outline, and the L again on OVERLAP), Liberty timing models at SS, TT
+and FF, each written in a session of its own from the functional SDC
+without its port driver, derates and uncertainty, the final netlist, one
+SPEF, and the SDC of each mode. The kit's extraction rules hold one model,
+so the one SPEF serves every corner. The SDCs source the sign-off command's
+helper /opt/signoff/sdc.tcl for the mean clock arrival. The partition's views
+are for use inside the top only. None of these views is committed, and
+``make signoff`` followed by ``make handoff`` builds them all from the
 repository.
 
 Outline and pins
