@@ -162,7 +162,7 @@ $(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/9_global_route.odb $(TOP_FLOW)/de
 
 # Timing repair on the extracted routed wires. With nothing to repair the
 # routed database passes unchanged.
-$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_detail_route.odb $(TOP_FLOW)/eco.tcl $(TOP_BACK)
+$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_detail_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_BACK)
 	$(call top_stage,eco,11_eco)
 
 # The DEF and the netlist are written with the final database

@@ -202,7 +202,7 @@ proc balance_once {tolerance tag} {
         -buffer_name ${root}_${tag}_$step -net_name ${root}_${tag}_net_$step
       incr added
     }
-    utl::info FLW 851 [format "%s %.1f ps ahead of the latest group: %d buffers" $root $gap $count]
+    utl::info FLW 855 [format "%s %.1f ps ahead of the latest group: %d buffers" $root $gap $count]
   }
   return $added
 }

@@ -439,7 +439,7 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 850 "$fixed clock cells fixed in place"
+utl::info FLW 854 "$fixed clock cells fixed in place"
 
 global_connect
 

@@ -149,7 +149,7 @@ if {$arm_height < $arm_least} {
 set die_area_bound 202820.0
 set arm_most [expr {floor(($die_area_bound / $bar_width - $bar_height) / $row_height) * $row_height}]
 if {$arm_height > $arm_most} {
-  utl::info FLW 813 [format "arm lowered from %.2f to %.2f um to keep the outline of RTL freeze" $arm_height $arm_most]
+  utl::info FLW 819 [format "arm lowered from %.2f to %.2f um to keep the outline of RTL freeze" $arm_height $arm_most]
   set arm_height $arm_most
 }
 set die_height [expr {$bar_height + $arm_height}]
@@ -557,7 +557,7 @@ foreach name $north_ports {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 818 "no room in the top rows for the output register of $name"
+    utl::error FLW 809 "no room in the top rows for the output register of $name"
   }
   lassign $best cost x y row
   foreach cell $cells {

@@ -58,7 +58,7 @@ foreach inst $apb_cells x $xs y $ys {
   set new_y [expr {$strip_y0 + round(double($y - $y_low) / $y_span * ($strip_y1 - $strip_y0))}]
   $inst setLocation $new_x $new_y
 }
-utl::info FLW 814 "[llength $apb_cells] cells of u_apb moved to the arm's west edge"
+utl::info FLW 829 "[llength $apb_cells] cells of u_apb moved to the arm's west edge"
 
 # Timing-driven placement adds buffers, which join the supplies here
 global_connect

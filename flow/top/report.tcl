@@ -287,7 +287,7 @@ if {$mode eq "func"} {
   close $file
 } else {
   if {![file exists $untimed_file] || [file mtime $untimed_file] < [file mtime $build/$stage.odb]} {
-    utl::error FLW 831 "$untimed_file is missing or older than the stage: run the functional report first"
+    utl::error FLW 833 "$untimed_file is missing or older than the stage: run the functional report first"
   }
   set file [open $untimed_file]
   set in_func {}
