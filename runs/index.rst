@@ -171,3 +171,43 @@ did not reach or measure that figure.
      - -
      - -
      - -
+   * - `top-clock-tree <top-clock-tree.rst>`_
+     - 8534bf5
+     - egret_cdr
+     - clock tree by stage (diagnosis of route-3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `constraint-coverage <constraint-coverage.rst>`_
+     - 7061957, 8534bf5
+     - both
+     - stage reports read (coverage by mode)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `top-route-4 <top-route-4.rst>`_
+     - 061f9f5
+     - egret_lane
+     - sign-off of the route-3 database, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 5,896
+   * - `top-route-4 <top-route-4.rst>`_
+     - 7263f67
+     - egret_cdr
+     - detailed route (stage report, extracted)
+     - +20.7
+     - 0
+     - -12.6 (FF)
+     - -
+     - 0 (router)
+     - -
