@@ -124,3 +124,46 @@ clk_core_lanes_pair_net_1   9.5    11.6   M2 23.9, M3 6.8, M4 51.9, M5 2.3
 
 The router took M4 for the horizontal runs, not M6, whose resistance the
 tree stage's model assumed, and the spacing rule does not change the layer.
+
+Top: detailed routing
+=====================
+
+Detailed routing took 70 minutes at 12 threads and ended with no router
+violation. The stage report, on parasitics extracted from the routed wires,
+reads (ps)::
+
+    clk_core   top registers        slow     4466    415.0    451.2    514.8     99.9
+    clk_core   partition pins       slow        8    374.6    378.9    382.7      8.1
+    clk_core   partition registers  slow       16    435.7    448.0    459.9     24.2
+    clk_core   SRAM clock pins      slow       16    459.0    477.8    502.6     43.6
+    clk_core   both levels          slow        -    415.0        -    514.8     99.9
+    clk_core   both levels          fast        -    258.9        -    346.1     87.1
+    clk_core     slow        26.4         0.0      19.7         0.0
+    clk_core     fast       301.1         0.0     -12.6      -335.8
+
+.. list-table:: After detailed routing, stage report (ps)
+   :header-rows: 1
+
+   * - Figure
+     - top-route-3
+     - top-route-4
+   * - clk_core setup, SS
+     - -60.6
+     - +26.4
+   * - Hold, FF
+     - -14.4
+     - -12.6
+   * - clk_core skew over both levels, SS
+     - 123.1
+     - 99.9
+   * - Partition pins against the tree stage, SS
+     - 78 later
+     - 22 earlier
+   * - Partition registers less top registers, mean, SS
+     - about 50
+     - -3.2
+
+The partitions' registers now arrive with the top's on average. The skew
+that is left lies within the top's register trees (415.0 to 514.8 ps), and
+the ECO stage found the four groups 20.5 ps apart on the extracted wires, so
+it added no balance buffers. The hold misses at FF go to the ECO stage.
