@@ -18,6 +18,21 @@ odb   = "build/top/final.odb"
 gds   = "build/top/final.gds"
 
 # -----------------------------------------------------------------------------
+# PHY ports
+# -----------------------------------------------------------------------------
+
+# The specification's PHY budgets are held at the partition, whose registers
+# take and launch the data. The top's SDC still sets them on its own ports,
+# moved by each partition's register arrival once the tree is built, and the
+# sdc check asks a budget for every port delay, so the budget is stated here
+# as the SDC writes it before the tree.
+[[timing.port]]
+name      = ["phy*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
