@@ -35,6 +35,8 @@ HIST_CONTROL_MASK   = 0x00000001
 HIST_INDEX_MASK     = 0x00001FF7
 ALIGN_START         = 0x00000002
 HIST_CLEAR          = 0x00000002
+OFFSET_LOWEST       = -8
+OFFSET_HIGHEST      = 7
 
 
 @dataclass(frozen=True)
@@ -87,10 +89,15 @@ def hist_index_fields(value):
     return value & 0x7, (value >> 4) & 0xF, (value >> 8) & 0x1F
 
 
+def offset_field(offset):
+    """ALIGN_OFFSET field of one lane: d_L, or the nearer end past -8 or 7."""
+    return max(OFFSET_LOWEST, min(OFFSET_HIGHEST, offset)) & 0xF
+
+
 def pack_offsets(offsets):
     value = 0
     for lane, offset in enumerate(offsets):
-        value |= (offset & 0xF) << (4 * lane)
+        value |= offset_field(offset) << (4 * lane)
     return value
 
 

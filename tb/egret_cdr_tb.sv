@@ -18,6 +18,8 @@ module egret_cdr_tb;
   localparam int          MODE_INJECT         = 2;
   localparam int          MODE_STRESS         = 3;
   localparam int          MODE_RAISE          = 4;
+  localparam int          MODE_RELEASE        = 5;
+  localparam int          MODE_SPREAD         = 6;
 
   localparam real         CORE_ORIGIN         = 2000.0;
   localparam real         PCLK_PERIOD         = 5000.0;
@@ -856,12 +858,21 @@ module egret_cdr_tb;
     end
   endtask
 
+  int status_select = 0;
+
+  always @(negedge presetn) begin
+    status_select = 0;
+  end
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] unused;
     bit          error;
     apb_transfer(1'b1, address, value, 4'b1111, unused, error);
     if (error) begin
       fail($sformatf("write of %08h to %03h returned PSLVERR", value, address));
+    end
+    if (address == ADDR_STATUS_SELECT) begin
+      status_select = int'(value[3:0]);
     end
     if (address == ADDR_STATUS_SELECT && apb_cycles != 2 && !apb_fresh) begin
       fail($sformatf("STATUS_SELECT write completed in access cycle %0d", apb_cycles));
@@ -1267,8 +1278,11 @@ module egret_cdr_tb;
 
   // Release just after a pclk rising edge, so the next transfer starts its
   // setup phase in the first pclk cycle after the reset ends.
+  int release_edge;
+
   task automatic release_lane_reset(input int lane);
     @(posedge pclk);
+    release_edge = pclk_edges;
     #400;
     lane_reset_off(lane);
     fork
@@ -1279,22 +1293,41 @@ module egret_cdr_tb;
     join_none
   endtask
 
-  task automatic lane_reset_event(input int lane, input real length);
+  // The lane is seen out of reset in pclk from the second pclk edge after the
+  // release, so an access phase from the first edge ends at once with
+  // PSLVERR and the access behind it is served
+  task automatic first_lane_access(input int lane);
     logic [31:0] status;
     bit          error;
+    apb_transfer(1'b0, ADDR_LANE_STATUS + 12'(4 * lane), '0, '0, status, error);
+    if (apb_access_edge != release_edge + 1) begin
+      fail($sformatf("bench: lane %0d status read started its access phase %0d pclk edges after the release",
+                     lane, apb_access_edge - release_edge));
+    end
+    if (!error) begin
+      fail($sformatf("lane %0d status read from the first pclk edge after its reset: served in access cycle %0d, expected PSLVERR in cycle 2",
+                     lane, apb_cycles));
+    end
+    if (apb_cycles != 2) begin
+      fail($sformatf("lane %0d status read from the first pclk edge after its reset: PSLVERR in access cycle %0d, expected cycle 2",
+                     lane, apb_cycles));
+    end
 
+    read_register(ADDR_LANE_STATUS + 12'(4 * lane), status);
+    if (status_select == 10 && ((status[17:0] != packed_config(CONFIG_DEFAULT) && status[17:0] != packed_config(config_value)) ||
+                                status[23:18] != '0 || status[31:28] != '0 || int'(status[27:24]) >= depth)) begin
+      fail($sformatf("lane %0d status item 10 right after its reset reads %08h", lane, status));
+    end
+    $display("NOTE lane %0d status read from pclk edge 1 after its reset: PSLVERR; the next read: %08h", lane, status);
+  endtask
+
+  task automatic lane_reset_event(input int lane, input real length);
     expect_continuous = 1'b0;
     write_register(ADDR_STATUS_SELECT, 32'd10);
     assert_lane_reset(lane);
     #(length - ($realtime - reset_asserted_at));
     release_lane_reset(lane);
-
-    apb_transfer(1'b0, ADDR_LANE_STATUS + 12'(4 * lane), '0, '0, status, error);
-    if (!error && status[17:0] != packed_config(CONFIG_DEFAULT) && status[17:0] != packed_config(config_value)) begin
-      fail($sformatf("lane %0d status right after its reset reads %08h", lane, status));
-    end
-    $display("NOTE lane %0d status access in the first cycle after its reset: %s", lane,
-             error ? "PSLVERR" : $sformatf("%08h", status));
+    first_lane_access(lane);
 
     wait_config_settled();
     for (int other = 0; other < lane_count; other++) begin
@@ -1952,6 +1985,7 @@ module egret_cdr_tb;
     end
     #(200000.0);
     release_lane_reset(6);
+    first_lane_access(6);
     wait_config_settled();
     check_lane_config(6, CONFIG_A, "lane 6 after its reset");
     resume_after_config();
@@ -1983,6 +2017,7 @@ module egret_cdr_tb;
     lane_reset_on(4);
     #25000;
     release_lane_reset(4);
+    first_lane_access(4);
     wait_config_settled();
     for (int lane = 0; lane < lane_count; lane++) begin
       check_lane_config(lane, CONFIG_DEFAULT, "lane 4 reset during its configuration handshake");
@@ -1991,6 +2026,9 @@ module egret_cdr_tb;
     await_realignment();
 
     lane_reset_event(7, 21000.0);
+    await_realignment();
+
+    lane_reset_event(2, 27000.0);
     await_realignment();
 
     // an alignment waits for a lane held in reset
@@ -2063,15 +2101,25 @@ module egret_cdr_tb;
     end
     #(length - ($realtime - start));
     @(posedge pclk);
+    release_edge = pclk_edges;
     #400;
     rst_core_n = 1'b1;
 
-    // first cycle after the reset
+    // The core is seen out of reset in pclk from the second pclk edge after
+    // the release
     apb_transfer(1'b0, ADDR_ALIGN_STATUS, '0, '0, value, error);
-    if (!error && value[2:0] != 3'b000) begin
-      fail($sformatf("ALIGN_STATUS right after the core reset reads %08h", value));
+    if (apb_access_edge != release_edge + 1) begin
+      fail($sformatf("bench: core access started its access phase %0d pclk edges after the release",
+                     apb_access_edge - release_edge));
     end
-    $display("NOTE core access in the first cycle after the reset: %s", error ? "PSLVERR" : $sformatf("%08h", value));
+    if (!error) begin
+      fail($sformatf("ALIGN_STATUS read from the first pclk edge after the core reset: %08h in access cycle %0d, expected PSLVERR in cycle 2",
+                     value, apb_cycles));
+    end
+    if (apb_cycles != 2) begin
+      fail($sformatf("ALIGN_STATUS read from the first pclk edge after the core reset: PSLVERR in access cycle %0d, expected cycle 2",
+                     apb_cycles));
+    end
 
     // the clear after reset takes at least 128 cycles
     read_register(ADDR_HIST_STATUS, value);
@@ -2154,6 +2202,7 @@ module egret_cdr_tb;
 
   task automatic release_presetn();
     @(posedge pclk);
+    release_edge = pclk_edges;
     #400;
     presetn = 1'b1;
   endtask
@@ -2179,6 +2228,13 @@ module egret_cdr_tb;
     #30000;
     release_presetn();
     read_register(ADDR_CONFIG, value);
+    if (apb_access_edge != release_edge + 1) begin
+      fail($sformatf("bench: CONFIG read started its access phase %0d pclk edges after presetn rose",
+                     apb_access_edge - release_edge));
+    end
+    if (apb_cycles > 3) begin
+      fail($sformatf("first access after presetn completed in access cycle %0d", apb_cycles));
+    end
     if (value != CONFIG_DEFAULT) begin
       fail($sformatf("CONFIG reads %08h in the first access after presetn", value));
     end
@@ -2631,7 +2687,8 @@ module egret_cdr_tb;
     int          issue_pclk;
     int          clear_delay;
     int          chosen;
-    int          shift;
+    int          late;
+    int          restart_word [8];
 
     for (int lane = 0; lane < lane_count; lane++) begin
       set_lane(lane, offsets[lane], 0.14 + 0.035 * lane, 0.04);
@@ -2732,41 +2789,8 @@ module egret_cdr_tb;
     clear_delay = match_start - issue_cycle;
 
     // The same clear timed so that the first word sampled after it carries
-    // pin 9, the last of a rotation. Writes keep the pclk to clk_core phase of
-    // the one above, which repeats every 8 pclk cycles, so the delay repeats.
-    // The lanes share one pin phase, which a reset of every lane shifts when
-    // it does not fit.
-    chosen = -1;
-    for (int attempt = 0; attempt < 3 && chosen < 0; attempt++) begin
-      for (int k = 0; k < 2 && chosen < 0; k++) begin
-        @(posedge pclk);
-        while ((pclk_edges - issue_pclk) % 8 != 0) @(posedge pclk);
-        for (int lane = 0; lane < lane_count && chosen < 0; lane++) begin
-          if ((last_delivered + clear_delay + lane_phase[lane]) % 10 == 9) begin
-            chosen = lane;
-          end
-        end
-      end
-      if (chosen < 0) begin
-        shift = (4 - (last_delivered + clear_delay + lane_phase[5]) % 5 + 5) % 5;
-        expect_continuous = 1'b0;
-        for (int lane = 0; lane < lane_count; lane++) begin
-          lane_reset_on(lane);
-        end
-        #25000;
-        pin_residue -= shift;
-        for (int lane = 0; lane < lane_count; lane++) begin
-          release_at_pin_residue(lane);
-          lane_phase[lane] = (lane_phase[lane] + shift) % 10;
-        end
-        await_realignment();
-        for (int lane = 0; lane < lane_count; lane++) begin
-          monitor_phase[lane] = 1'b1;
-        end
-        expect_continuous = 1'b1;
-      end
-    end
-    if (chosen < 0) fail("no lane can take pin 9 as its first word after a clear");
+    // pin 9, the last of a rotation
+    time_clear(9, issue_pclk, clear_delay, 1'b1, chosen);
     issue_cycle = last_delivered;
     write_register(ADDR_HIST_CONTROL, 32'd3);
     wait_core_cycles(400);
@@ -2802,8 +2826,174 @@ module egret_cdr_tb;
         end
       end
     end
+
+    // A clear timed so that its first sampled word carries pin 8, and every
+    // lane reset right after that word. Each lane restarts on pin 0, lower
+    // than pin 8, so its first word after the restart ends a rotation.
+    // Training is off so that the lanes are not recentered afterwards.
+    write_register(ADDR_ALIGN_CONTROL, 32'd0);
+    late = 0;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      logic [7:0] ending_lanes;
+      logic [7:0] other_lanes;
+      if (attempt > 0) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
+          symbol_mode[lane] = MODE_DATA;
+        end
+        resume_checks();
+        align_block(1'b0, 1'b1);
+      end
+      time_clear(8 - late, issue_pclk, clear_delay, 1'b0, chosen);
+      expect_continuous = 1'b0;
+      issue_cycle       = last_delivered;
+      word_before_reset = issue_cycle + clear_delay + late - 1;
+      fork
+        begin
+          wait (last_delivered >= word_before_reset);
+          if (last_delivered != word_before_reset) begin
+            fail($sformatf("bench: controller word %0d delivered before the reset, expected %0d",
+                           last_delivered, word_before_reset));
+          end
+          for (int lane = 0; lane < lane_count; lane++) begin
+            lane_reset_on(lane);
+            quiet_hold[lane] &= ~QUIET_RESET;
+          end
+          if ($realtime - last_core_rise > core_period) begin
+            fail("bench: lane resets not all asserted within one clk_core cycle");
+          end
+        end
+      join_none
+      write_register(ADDR_HIST_CONTROL, 32'd3);
+      wait (rst_rclk_n == 8'h00);
+      #25000;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        lane_reset_off(lane);
+        restart_word[lane] = newest_cycle[lane];
+      end
+      wait_core_cycles(350);
+      write_register(ADDR_HIST_CONTROL, 32'd0);
+      quiet_lanes(1'b1);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        read_pin_counters(lane, 0);
+      end
+
+      // Each lane shows whether the clear had ended on its last word before
+      // the reset. The clear ends in the same cycle in every lane, so all
+      // lanes must agree. If none saw the word, the clear ended one cycle
+      // later than its measured delay, and the cut moves one word on.
+      ending_lanes = 8'h00;
+      other_lanes  = 8'h00;
+      for (int lane = 0; lane < lane_count; lane++) begin
+        string detail;
+        bit    ending;
+        bit    not_ending;
+        match_restart(lane, 1'b1, restart_word[lane] - 2, restart_word[lane] + 6, ending, detail);
+        if (ending) begin
+          ending_lanes[lane] = 1'b1;
+        end else begin
+          match_restart(lane, 1'b0, restart_word[lane] - 2, restart_word[lane] + 6, not_ending, detail);
+          if (not_ending) other_lanes[lane] = 1'b1;
+          else fail($sformatf("lane %0d pin 0 counters after a reset that followed a clear: %s", lane, detail));
+        end
+        $display("NOTE lane %0d after the clear and reset: %s", lane, detail);
+      end
+      if (ending_lanes != 8'h00 && other_lanes != 8'h00) begin
+        fail($sformatf("lanes %08b end a rotation on their first word after the reset and lanes %08b do not, though the word before it carried pin 8 in every lane",
+                       ending_lanes, other_lanes));
+      end
+      if (ending_lanes == 8'hFF) break;
+      if (attempt > 0) fail("bench: no lane took the clear's first word before its reset");
+      late = 1;
+    end
+
     expect_continuous = 1'b0;
     check_decisions();
+  endtask
+
+  // Kept at module scope for the process that run_histogram forks, since the
+  // simulator fails on the task's automatic variables there
+  int word_before_reset;
+
+  // Waits for a pclk edge from which a clear write makes its first sampled
+  // word carry the given pin in some lane. Writes keep the pclk to clk_core
+  // phase of the measured clear, which repeats every 8 pclk cycles, so the
+  // delay repeats. The lanes share one pin phase, which a reset of every lane
+  // shifts when it does not fit.
+  task automatic time_clear(input int pin, input int issue_pclk, input int clear_delay, input bit train,
+                            output int chosen);
+    int shift;
+    chosen = -1;
+    for (int attempt = 0; attempt < 3 && chosen < 0; attempt++) begin
+      for (int k = 0; k < 2 && chosen < 0; k++) begin
+        @(posedge pclk);
+        while ((pclk_edges - issue_pclk) % 8 != 0) @(posedge pclk);
+        for (int lane = 0; lane < lane_count && chosen < 0; lane++) begin
+          if ((last_delivered + clear_delay + lane_phase[lane]) % 10 == pin) begin
+            chosen = lane;
+          end
+        end
+      end
+      if (chosen < 0) begin
+        shift = (pin % 5 - (last_delivered + clear_delay + lane_phase[5]) % 5 + 5) % 5;
+        expect_continuous = 1'b0;
+        for (int lane = 0; lane < lane_count; lane++) begin
+          lane_reset_on(lane);
+        end
+        #25000;
+        pin_residue -= shift;
+        for (int lane = 0; lane < lane_count; lane++) begin
+          release_at_pin_residue(lane);
+          lane_phase[lane] = (lane_phase[lane] + shift) % 10;
+        end
+        if (train) begin
+          await_realignment();
+        end else begin
+          align_block(1'b0, 1'b1);
+        end
+        for (int lane = 0; lane < lane_count; lane++) begin
+          monitor_phase[lane] = 1'b1;
+        end
+        expect_continuous = 1'b1;
+      end
+    end
+    if (chosen < 0) fail($sformatf("no lane can take pin %0d as its first word after a clear", pin));
+  endtask
+
+  // The pin 0 counters of a lane that restarted after a reset, against the
+  // replay from its first word, which carries pin 0, over the restart words
+  // low to high. The first word ends a rotation when the word before the
+  // reset was sampled and carried a higher pin.
+  task automatic match_restart(input int lane, input bit ending, input int low, input int high,
+                               output bit matched, output string detail);
+    int total;
+    int last;
+    int phase;
+    bit equal;
+    total = 0;
+    for (int b = 0; b < bin_count; b++) begin
+      total += int'(counters[lane][0][b]);
+    end
+    matched = 1'b0;
+    detail  = $sformatf("%0d pin 0 samples, no restart word in %0d to %0d fits", total, low, high);
+    for (int first = low; first <= high && !matched && total > 0; first++) begin
+      last  = first + 10 * (total - 1);
+      phase = (10 - first % 10) % 10;
+      if (sent_cycle[lane][first & (RING - 1)] != first || sent_cycle[lane][last & (RING - 1)] != last) begin
+        continue;
+      end
+      replay_histogram(lane, first, last, phase, !ending, ending ? 1 : 0, 0, 0);
+      equal = 1'b1;
+      for (int b = 0; b < bin_count; b++) begin
+        if (counters[lane][0][b] != 32'(expected[0][b])) equal = 1'b0;
+      end
+      if (equal) begin
+        matched = 1'b1;
+        detail  = $sformatf("words %0d to %0d from pin 0, first visit transitions", first, last);
+        if (ending) begin
+          detail = $sformatf("words %0d to %0d from pin 0, a rotation end and then an error visit", first, last);
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3081,6 +3271,34 @@ module egret_cdr_tb;
     stress_lanes(250);
     program_config(CONFIG_DEFAULT);
     stress_lanes(400);
+
+    // Lane resets with the words running on. The pin pipelines carry the
+    // words of the last edges in reset into the first loop updates after the
+    // release, through the reset shadow codes and the default span. Two
+    // resets run on a word whose votes all rest on those codes, the third on
+    // the stress words. Before the second, levels 1 and 2 are spread beyond
+    // the span, so that the shadow codes before the reset qualify the pair
+    // 2-1, which the reset codes do not.
+    for (int k = 0; k < 3; k++) begin
+      if (k == 1) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
+          symbol_mode[lane] = MODE_SPREAD;
+        end
+        wait_lane_edges(0, 80);
+      end
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (k < 2) symbol_mode[lane] = MODE_RELEASE;
+        lane_reset_on(lane);
+        quiet_hold[lane] &= ~QUIET_RESET;
+      end
+      #(20500.0 + 1300.0 * k);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        lane_reset_off(lane);
+      end
+      wait_lane_edges(0, 12);
+      wait_config_settled();
+      stress_lanes(120);
+    end
 
     // A vote sum held at -4 and then at +4, with kp 0 and ki 7, drives every
     // pin 0 integral to either end of its range within 140 edges

@@ -28,7 +28,6 @@ module egret_loop_reference (
   localparam logic [17:0]  CONFIG_DEFAULT   = {1'b0, 1'b0, 6'd20, 4'd4, 3'd1, 3'd3};
   localparam int           LEVEL_RESET  [4] = '{512, 1536, 2560, 3584};
   localparam int           SHADOW_RESET [4] = '{8, 24, 40, 56};
-  localparam int           NEUTRAL_HISTORY  = 6;
   localparam int           QUIET_DEPTH      = 6;
   localparam logic [399:0] QUIET_WORD       = quiet_word();
 
@@ -62,12 +61,11 @@ module egret_loop_reference (
   logic         first_stage;
   logic         second_stage;
 
-  // The datapath registers may or may not take the reset, so the words
-  // loaded just before the lane leaves reset must not move the loops
-  bit [NEUTRAL_HISTORY-1:0] neutral_history;
+  // The pipeline registers carry no reset and run on through it, so four
+  // edges in reset define every stage and the words loaded then reach the
+  // loops after the release
   int           reset_edges  = 0;
   bit           defined      = 1'b0;
-  bit           was_in_reset = 1'b0;
   int           quiet_edges  = 0;
 
   initial begin
@@ -122,21 +120,6 @@ module egret_loop_reference (
       codes[18 + 6*l +: 6] = 6'(level[l] >> 6);
     end
     return codes;
-  endfunction
-
-  // Level 0 in every symbol and balanced error signs, so that no pair votes
-  // and no level sum moves
-  function automatic bit neutral_word(input logic [399:0] word);
-    int balance;
-    for (int p = 0; p < pins; p++) begin
-      balance = 0;
-      for (int s = 0; s < 10; s++) begin
-        if (word[40*p + 4*s +: 3] != 3'b000) return 1'b0;
-        balance += error_value(word[40*p + 4*s + 3]);
-      end
-      if (balance != 0) return 1'b0;
-    end
-    return 1'b1;
   endfunction
 
   function automatic void stop(input string reason);
@@ -200,11 +183,7 @@ module egret_loop_reference (
       end
     end else begin
       reset_edges = 0;
-      if (was_in_reset && defined && neutral_history != '1) begin
-        stop("the lane left reset on PHY words that move the loops");
-      end
     end
-    was_in_reset = in_reset;
 
     // A configuration that may be changing must find nothing to update
     if (defined && config_uncertain && !in_reset) begin
@@ -324,8 +303,6 @@ module egret_loop_reference (
         expected_threshold[42*p +: 42] = slicer_codes[p];
       end
     end
-
-    neutral_history = {neutral_history[NEUTRAL_HISTORY-2:0], in_reset && neutral_word(phy_symbols)};
   end
 
   // ===========================================================================

@@ -46,6 +46,8 @@ module egret_phy_model (
   localparam int  MODE_INJECT    = 2;
   localparam int  MODE_STRESS    = 3;
   localparam int  MODE_RAISE     = 4;
+  localparam int  MODE_RELEASE   = 5;
+  localparam int  MODE_SPREAD    = 6;
 
   localparam int  FIRST_EDGE     = 1000;
   localparam real ISI_GAIN       = 0.05;
@@ -325,6 +327,27 @@ module egret_phy_model (
       if (symbol_mode == MODE_RAISE) begin
         symbols[39:0] = {4'b1111, 4'b0111, 4'b0000, 4'b1000, 4'b1111,
                          4'b0111, 4'b0000, 4'b1000, 4'b1111, 4'b0111};
+      end
+
+      // Every pin: levels 0 3 3 1 3 3 0 2 1 0. Each rising pair of levels
+      // that the reset shadow codes qualify, 0-3, 1-3 and 0-2, votes +1 with
+      // both signs low, and the falling pairs that they qualify have mixed
+      // signs. The falling pairs 2-1 and 1-0 have both signs low and would
+      // vote -1 each if qualified, so V = +3 only with the reset codes.
+      if (symbol_mode == MODE_RELEASE) begin
+        for (int p = 0; p < count; p++) begin
+          symbols[40*p +: 40] = {4'b0000, 4'b0001, 4'b0011, 4'b0000, 4'b1111,
+                                 4'b0111, 4'b0001, 4'b1111, 4'b0111, 4'b0000};
+        end
+      end
+
+      // Every pin: five symbols at level 1 below its reference, then five at
+      // level 2 above, which moves L1 down and L2 up with no vote
+      if (symbol_mode == MODE_SPREAD) begin
+        for (int p = 0; p < count; p++) begin
+          symbols[40*p +: 40] = {4'b1011, 4'b1011, 4'b1011, 4'b1011, 4'b1011,
+                                 4'b0001, 4'b0001, 4'b0001, 4'b0001, 4'b0001};
+        end
       end
       decided        = '0;
       errors         = '0;

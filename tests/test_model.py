@@ -230,6 +230,44 @@ def test_datapath_reset_option_starts_later():
     assert lane.pins[0].levels == (520, 1536, 2560, 3528)
 
 
+# Raw reset low at edges 0 to 3, so edges 0 to 5 are in reset and edge 6 is
+# the first edge out of it. Only a word loaded at one of the last four edges in
+# reset reaches I and P, and only one of the last three reaches the estimates.
+@pytest.mark.parametrize("loud_edge, reaches_integral, reaches_levels", [
+    (0, False, False), (1, False, False), (2, True, False),
+    (3, True, True), (4, True, True), (5, True, True),
+])
+def test_words_loaded_in_reset(loud_edge, reaches_integral, reaches_levels):
+    quiet = same_on_every_pin((1,) * 10, (0, 1) * 5)
+    loud = same_on_every_pin((0, 3, 3, 0, 0, 3, 3, 0, 0, 3), (0, 0, 1, 1, 0, 0, 1, 1, 0, 1))
+
+    def run(loud_at):
+        lane = LaneLoopModel()
+        states = []
+        for edge in range(16):
+            assert lane.in_reset() is (None if edge < 1 else edge < 6)
+            lane.edge(loud if edge == loud_at else quiet, 0 if edge < 4 else 1)
+            states.append((lane.pins[0].integral, lane.pins[0].phase, lane.pins[0].levels))
+        return states
+
+    base = run(None)
+    changed = run(loud_edge)
+    assert changed[:6] == base[:6]
+    assert (changed[-1][:2] != base[-1][:2]) is reaches_integral
+    assert (changed[-1][2] != base[-1][2]) is reaches_levels
+
+
+def test_words_in_reset_use_reset_shadow_and_default_span():
+    # levels 1 and 2 differ by 16 codes after reset: span 20 passes no vote,
+    # span 16 would
+    word = same_on_every_pin((1, 2) * 5, (0,) * 10)
+    lane = LaneLoopModel(LaneConfig(span=16))
+    for edge in range(9):
+        lane.edge(word, 0 if edge < 4 else 1)
+    assert lane.pins[0].shadow == RESET_SHADOW
+    assert lane.pins[0].integral == 0
+
+
 def test_phase_latency_five_edges():
     config = LaneConfig(phase_gain=7, integral_gain=0, level_step=15)
     # quiet: no transitions and S = 0; loud: five pairs that all vote +1
@@ -844,6 +882,18 @@ def test_status_word_layouts():
     assert lane_status_word(0x7F, (1, 2, 3, 63)) == 0x7F | 1 << 8 | 2 << 14 | 3 << 20 | 63 << 26
     assert lane_config_status(DEFAULT_CONFIG.packed(), 5) == DEFAULT_CONFIG.packed() | 5 << 24
     assert pack_offsets([0, -1, 2, -8, 7, 0, 0, 0]) == 0x000782F0
+    assert pack_offsets([8, -9, 15, -16, 10, -10, 0, 0]) == 0x00878787
+    assert [offset_field(offset) for offset in (-16, -9, -8, 7, 8, 15)] == [8, 8, 8, 7, 7, 7]
+
+
+def test_offset_field_end_at_depth_10():
+    # lane 0 at the early end and lane 7 at the late end of the deskew range:
+    # d_7 = 8 aligns but reads 7 in the field
+    skews = [Fraction(s) + Fraction(3, 10) for s in [0] * 7 + [8]]
+    alignment = align_lanes(10, skews, cycles=360)
+    result = check_aligned(alignment, 360)
+    assert result.offsets[7] == 8
+    assert pack_offsets(result.offsets) >> 28 == 7
 
 
 # =============================================================================
