@@ -194,7 +194,8 @@ ALIGN_STATUS       [1]        alignment running
 ALIGN_STATUS       [2]        the last alignment failed
 ALIGN_STATUS       [15:8]     lane L valid
 ALIGN_STATUS       [23:16]    lane L has raised underflow or overflow since the last start
-ALIGN_OFFSET       [4L+3:4L]  lane L's offset d_L at the last alignment, two's complement
+ALIGN_OFFSET       [4L+3:4L]  lane L's offset d_L at the last alignment, two's complement,
+                              -8 below -8 and 7 above 7
 HIST_CONTROL       [0]        sampling enabled
 HIST_CONTROL       [1]        clear: write 1 to clear all histograms; reads 0
 HIST_STATUS        [0]        a clear is running

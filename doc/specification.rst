@@ -145,11 +145,20 @@ Edge   Register loaded
 The registered PHY input reaches the registered phase code in 5 rclk cycles,
 within the limit of 6. The integral accumulator updates in one cycle.
 
-The input, decode and pipeline registers carry no reset. The loop state (I,
-P, the level estimates, the shadow copy and its counter, the previous
-symbol) takes its reset values, so words loaded up to four edges before the
-synchronized lane reset is released can still move the accumulators in the
-first edges after it. The shadow counter is held at 0 in reset and first
+The input, decode and pipeline registers carry no reset and load at every
+rclk edge, in reset as in operation. While the synchronized lane reset is
+asserted, the loop state (I, P, the level estimates, the shadow copy and its
+counter, the previous symbol) holds its reset values and each pin runs the
+default configuration. A word loaded in reset is therefore decoded, voted on
+and summed as in operation, with the previous symbol at level 0 and error
+sign 0, the shadow codes 8, 24, 40 and 56 and the span of 20.
+
+The synchronized reset is released at the second rclk edge after rst_rclk_n
+rises, so the third edge is the first out of reset. At that edge I, P and the
+estimates take their first update from the sums already in the pipeline. The
+words loaded at the last four edges in reset reach I and P, and those loaded
+at the last three reach the estimates, as the loop equations give. Earlier
+words have no effect. The shadow counter is held at 0 in reset and first
 counts at the third rclk edge after rst_rclk_n rises.
 
 Decoder
@@ -415,6 +424,14 @@ An alignment runs as follows.
 5. After the last move and a settling time of 16 cycles the offsets are
    measured again. If they are all equal the lanes are aligned; otherwise the
    alignment has failed.
+
+The offsets of step 3 are kept for ALIGN_OFFSET until the next alignment
+reaches step 3. An alignment that ends in step 2 leaves them unchanged, and a
+core reset clears them. Each lane's field is four bits of two's complement
+and holds d_L from -8 to 7. An offset below -8 reads -8 and one above 7
+reads 7. Within the deskew range no offset exceeds EB_DEPTH - 2, so the field
+is exact at depths 6 and 8, and at depth 10 an offset of 8 reads 7. Larger
+offsets occur only in an alignment that fails.
 
 An alignment starts on a write of ALIGN_CONTROL.start, and when training is
 enabled, after any loss of alignment or failure. Alignment is lost when a

@@ -211,3 +211,13 @@ did not reach or measure that figure.
      - -
      - 0 (router)
      - -
+   * - `bench-resets-mutants <bench-resets-mutants.rst>`_
+     - b4c2761
+     - egret_cdr
+     - bench, mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
