@@ -264,6 +264,6 @@ Open
   (make model-check) were not run for this change.
 - The rule for words loaded in reset and the end values of ALIGN_OFFSET
   went into the specification and the interface description with commit
-  b4c2761's successor. The reference model's ALIGN_OFFSET field now
+  b4874cb. The reference model's ALIGN_OFFSET field now
   saturates at -8 and 7 (it wrapped), and model tests hold both rules
   (``python3 -m pytest -q tests``: 121 passed).
