@@ -221,3 +221,13 @@ did not reach or measure that figure.
      - -
      - -
      - -
+   * - `top-route-4 <top-route-4.rst>`_
+     - 7263f67
+     - egret_cdr
+     - ECO (stage report, extracted)
+     - +13.2
+     - 0
+     - +6.6 (FF)
+     - -
+     - 0 (router)
+     - -

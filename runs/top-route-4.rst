@@ -167,3 +167,47 @@ The partitions' registers now arrive with the top's on average. The skew
 that is left lies within the top's register trees (415.0 to 514.8 ps), and
 the ECO stage found the four groups 20.5 ps apart on the extracted wires, so
 it added no balance buffers. The hold misses at FF go to the ECO stage.
+
+Top: ECO
+========
+
+The ECO stage ran two rounds on the routed database, each judged on
+extracted wires, and took 2 hours 5 minutes (each round's detailed route
+passes over the whole die)::
+
+    Before round 1, slow: setup 20.7 hold 15.8 ps, fast: setup 267.2 hold -12.6 ps, 72 pins over the slew limit, clk_core groups 20.5 ps apart
+    [INFO RSZ-0038] Inserted 153 buffers in 140 nets.
+    [INFO RSZ-0032] Inserted 1227 hold buffers.
+    [INFO FLW-0861] 2619 cells changed on 4239 nets, 2859 more wires removed
+    [INFO FLW-0862] 0 routing violations after the repair
+    Before round 2, slow: setup 13.1 hold 15.8 ps, fast: setup 267.2 hold -7.5 ps, 10 pins over the slew limit, clk_core groups 20.1 ps apart
+    [INFO FLW-0861] 120 cells changed on 246 nets, 186 more wires removed
+    [INFO FLW-0862] 0 routing violations after the repair
+
+The groups stood 20 ps apart, within the 30 ps that calls for a balance,
+so no balance buffer was added. The repair on global routes read hold
++15.0 ps at FF in each round, and the extraction afterwards read -7.5 ps
+after the first, so the 15 ps hold margin was still short of the
+difference for part of the paths. The stage report after the second round,
+on extracted parasitics, reads (ps)::
+
+    clk_core     slow        27.7         0.0      31.9         0.0
+    path delay   slow        13.2         0.0         -           -
+    clk_core     fast       300.7         0.0       6.6         0.0
+    clk_core   both levels          slow        -    415.2        -    515.2    100.0
+    clk_core   both levels          fast        -    259.2        -    346.4     87.3
+    scan_clk     fast      2666.0         0.0       6.6         0.0
+
+Setup and hold are met at both corners in both modes in the stage report:
+setup +13.2 ps at SS (path delay group), hold +6.6 ps at FF. clk_core skew
+over both levels is 100.0 ps at SS, at its limit, and insertion 515.2 ps
+against 595. The slew count after the second round was not printed by the
+stage; the sign-off judges it.
+
+Not run
+=======
+
+The final stage and GDS were still running when this record was written,
+and the top's sign-off, flat timing, the targets check and the top's scan
+shift simulation were not run on this run's levels. The figures above are
+stage-report figures, not sign-off figures.
