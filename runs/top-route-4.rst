@@ -207,7 +207,7 @@ stage; the sign-off judges it.
 Not run
 =======
 
-The final stage and GDS were still running when this record was written,
-and the top's sign-off, flat timing, the targets check and the top's scan
-shift simulation were not run on this run's levels. The figures above are
+The final stage and the GDS were written (runs/egret_cdr_routed.png is
+drawn from that GDS), but the top's sign-off, flat timing, the targets check
+and the top's scan shift simulation were not run on this run's levels. The figures above are
 stage-report figures, not sign-off figures.
