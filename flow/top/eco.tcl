@@ -83,20 +83,22 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   # The repaired nets are judged on their global routes, which read the slow
   # path of the first routed top 19 ps better than its wires did once routed
   # and extracted, hence the setup margin
-  # Slew comes first, since its buffers change the paths' delays. The same
-  # 10% margin as after global routing.
+  # Slew comes first, since its buffers change the paths' delays. With a 10%
+  # margin, run top-route-4's first round left 10 of 72 pins over the limit,
+  # hence the same 20% as after global routing.
   if {$slew_miss} {
-    repair_design -slew_margin 10 -verbose
+    repair_design -slew_margin 20 -verbose
   }
   # The second routed top's SRAM write-mask paths read 11.6 ps better on
   # their global routes than on their extracted wires, and a 5 ps hold margin
-  # left them 5.5 ps short at FF, hence 15 ps
+  # left them 5.5 ps short at FF. With 15 ps, run top-route-4's first round
+  # read +15.0 ps on global routes and -7.5 ps once extracted, hence 30 ps.
   unset_case_analysis [get_ports scan_enable]
   if {$setup_miss} {
     repair_timing -setup -setup_margin 25 -skip_last_gasp -verbose
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin 15 -verbose
+    repair_timing -hold -hold_margin 30 -verbose
   }
   set_case_analysis 0 [get_ports scan_enable]
   puts [format "After repair on global routes, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \

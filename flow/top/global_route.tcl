@@ -61,8 +61,10 @@ read_constraints func
 # below, the repair runs before the incremental route opens, and the overflow
 # that global routing left stays allowed: a first try that repaired inside
 # the incremental route stopped with GRT-0232 on every rerouted net.
+# A 10% margin left 72 pins over the limit on run top-route-4's extracted
+# wires after detailed routing, hence 20%.
 puts "Before slew repair, [sta::max_slew_violation_count] pins over the slew limit"
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -79,8 +81,11 @@ proc repair_pass {} {
   if {[scene_slack slow max] < 10 || [scene_slack fast max] < 10} {
     repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
   }
-  if {[scene_slack slow min] < 5 || [scene_slack fast min] < 5} {
-    repair_timing -hold -hold_margin 10 -verbose
+  # Run top-route-4 read hold +10.0 ps at FF here after a 10 ps margin, and
+  # -12.6 ps on the extracted wires after detailed routing, which took the ECO
+  # stage two rounds. The margin covers that difference.
+  if {[scene_slack slow min] < 25 || [scene_slack fast min] < 25} {
+    repair_timing -hold -hold_margin 30 -verbose
   }
   set_case_analysis 0 [get_ports scan_enable]
 
@@ -94,7 +99,7 @@ proc repair_pass {} {
 for {set pass 1} {$pass <= 2} {incr pass} {
   set slack [list [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
   puts [format "Before repair pass %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" $pass {*}$slack]
-  if {[tcl::mathfunc::min {*}$slack] >= 5} break
+  if {min([lindex $slack 0], [lindex $slack 2]) >= 5 && min([lindex $slack 1], [lindex $slack 3]) >= 25} break
   repair_pass
 }
 set slack [list [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]

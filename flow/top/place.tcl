@@ -104,6 +104,44 @@ foreach net [$block getNets] {
 utl::info FLW 852 "$crossings nets across the partition row driven across by their own buffers"
 repair_design -verbose
 
+# =============================================================================
+# Test clock mux selects
+# =============================================================================
+
+# OpenSTA carries the slew of a mux's select input to its output although
+# case analysis holds the select: run top-route-1 read 253 to 338 ps at the
+# partitions' rclk pins, 30 ps at placement. Each mux's select pins (its
+# inverter and the AO22's test leg) get a buffer of their own beside the mux,
+# and the short net behind it is kept from later repair.
+set selects 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_clock_mux_[a-z0-9]+)[/.]u_mux$} [$inst getName] -> mux]} continue
+  set inverter [$block findInst [string map {u_mux u_select_inverter} [$inst getName]]]
+  if {$inverter eq "NULL"} {
+    utl::error FLW 953 "test clock mux $mux has no select inverter"
+  }
+  # Both pins are put on one net first, should the repair have split them
+  set leg [$inst findITerm B2]
+  set inverter_input [$inverter findITerm A]
+  if {[$inverter_input getNet] ne [$leg getNet]} {
+    $inverter_input disconnect
+    $inverter_input connect [$leg getNet]
+  }
+  set loads [list [get_pins [$inst getName]/B2] [get_pins [$inverter getName]/A]]
+  set select [get_nets -of_objects [lindex $loads 0]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_tag -net $select -load_pins $loads \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name ${mux}_select_ -net_name ${mux}_select_net_
+  set_dont_touch [get_nets -of_objects [lindex $loads 0]]
+  incr selects
+}
+if {$selects != 10} {
+  utl::error FLW 954 "$selects test clock mux selects buffered, 10 expected"
+}
+utl::info FLW 955 "$selects test clock mux selects driven by their own buffers"
+repair_design -verbose
+
 set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 
 # =============================================================================
