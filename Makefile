@@ -3,9 +3,11 @@
 # Build, test and sign-off entry points
 # =============================================================================
 
-SHELL   := /bin/bash
-PYTHON  ?= python3
-THREADS ?= 8
+SHELL       := /bin/bash
+PYTHON      ?= python3
+THREADS     ?= 8
+TESTS_BUILD ?= build/tests
+TESTS_RTL   ?= rtl
 
 export TMPDIR := /tmp
 
@@ -14,8 +16,8 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/coverage.mk
 
-.PHONY: all test test-model test-function test-lane-flow test-early-lane \
-  test-early-top model-check place pictures clean signoff signoff-lane signoff-top handoff
+.PHONY: all test test-model test-function test-lane-bench test-integral test-lane-flow \
+  test-early-lane test-early-top model-check place pictures clean signoff signoff-lane signoff-top handoff
 
 all: place
 
@@ -23,13 +25,23 @@ all: place
 # Tests run by CI
 # =============================================================================
 
-test: test-model test-function test-coverage model-check test-lane-flow test-early-lane test-early-top
+test: test-model test-function test-lane-bench test-integral test-coverage model-check test-lane-flow \
+  test-early-lane test-early-top
 
 test-model:
 	$(PYTHON) -m pytest -q tests
 
 test-function:
 	signoff run signoff/egret_cdr.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+
+# The partition alone, for faults that the top's ports cannot show. Sign-off
+# counts only benches of the top.
+test-lane-bench:
+	LANE_CHECK_BUILD=$(TESTS_BUILD)/lane LANE_CHECK_RTL=$(TESTS_RTL) tests/lane/check_lane.sh
+
+# The bench with a one-cycle check of the integral bound into every pin
+test-integral:
+	INTEGRAL_CHECK_BUILD=$(TESTS_BUILD)/integral INTEGRAL_CHECK_RTL=$(TESTS_RTL) tests/integral/check_integral.sh
 
 # The pin loops of the RTL against the reference model, over a bench trace
 model-check:

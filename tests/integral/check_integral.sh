@@ -42,7 +42,9 @@ for source in $sources $bench; do
   test -f "$source" || fail "no source file $source"
 done
 
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -I"$rtl" -Itb \
+# The C++ is built without optimization. The build then takes under a minute
+# instead of three, and the two runs about 30 s instead of 4.
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -CFLAGS -O0 -I"$rtl" -Itb \
   $sources "$rtl/macros/fakeregfile_128x64.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" $bench tests/integral/egret_integral_check.sv \
