@@ -132,6 +132,37 @@ foreach row [$block getRows] {
 }
 utl::info FLW 832 "$rows_removed rows removed whose rails reach no strap"
 
+# A removed row's rail that no kept row shares is left with no via up, and
+# the grid check fails on it (the row under the partitions in the clean run
+# of this flow). Such rails go, with their M1 to M2 vias.
+set row_edges {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_edges [$box yMin] 1
+  dict set row_edges [$box yMax] 1
+}
+set rails_removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[dict exists $row_edges $y] || [dict exists $rail_vias $y]} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+      } elseif {[[$box getTechLayer] getName] ni {M1 M2} || [$box getWireShapeType] ne "FOLLOWPIN"} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr rails_removed
+    }
+  }
+}
+utl::info FLW 956 "$rails_removed rail shapes removed that no kept row uses"
+
 # =============================================================================
 # Bumps
 # =============================================================================
