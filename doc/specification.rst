@@ -674,11 +674,6 @@ paths count early and late.
 Constraints
 ===========
 
-Endpoints cut by exceptions". The specification read at commit c100da7
-   has no constraints section. If none is added, this text fits as a new
-   top-level section "Constraints" between "Budgets" and "Verification",
-   with the subsection title kept.
-
 Endpoints cut by exceptions
 ---------------------------
 
