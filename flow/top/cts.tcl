@@ -372,6 +372,7 @@ dict for {net_name sinks} $leaf_nets {
 }
 utl::info FLW 849 "$split_count clock leaves split into squares of 40 um"
 
+
 # =============================================================================
 # Balance of the groups and levels
 # =============================================================================
@@ -383,6 +384,86 @@ set spread [balance_clk_core -placement 15.0 delay]
 if {$spread > 30} {
   utl::error FLW 847 [format "the groups of clk_core stay %.1f ps apart at SS" $spread]
 }
+
+# =============================================================================
+# Late registers
+# =============================================================================
+
+# Run top-route-5's tree stage hung the sample_valid registers of u_hist0
+# and u_hist5 on one leaf 160 um away, behind the builder's wire buffers, and
+# clocked them 70 and 100 ps after the mean: two thirds of the skew. Once
+# the groups are balanced, a register more than 40 ps after the mean moves to
+# the nearest leaf within 50 um whose registers are within 30 ps of the mean.
+# Buffers that then drive nothing go.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+lassign [::clock_arrival::measure clk_core] name core_pins core_means
+set core_mean [sta::time_sta_ui [dict get $core_means slow]]
+set leaf_times {}
+set late_pins {}
+dict for {pin corners} $core_pins {
+  set time [sta::time_sta_ui [dict get $corners slow]]
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend leaf_times [[$iterm getNet] getName] $time
+  if {$time > $core_mean + 40.0} {
+    lappend late_pins $iterm
+  }
+}
+set leaf_places {}
+dict for {net_name times} $leaf_times {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {abs($mean - $core_mean) > 30.0} continue
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaf_places $net_name [pin_location $iterm]
+    }
+  }
+}
+set moved_count 0
+set emptied {}
+foreach iterm $late_pins {
+  lassign [pin_location $iterm] x y
+  set nearest ""
+  set nearest_distance [um_to_dbu 50]
+  dict for {net_name place} $leaf_places {
+    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+    if {$distance <= $nearest_distance} {
+      set nearest $net_name
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::warn FLW 958 "no leaf near the late clock pin [[$iterm getInst] getName]"
+    continue
+  }
+  dict set emptied [[$iterm getNet] getName] 1
+  $iterm disconnect
+  $iterm connect [$block findNet $nearest]
+  incr moved_count
+}
+set removed_count 0
+set nets [dict keys $emptied]
+while {[llength $nets]} {
+  set net [$block findNet [lindex $nets 0]]
+  set nets [lrange $nets 1 end]
+  if {$net eq "NULL"} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed_count
+  lappend nets [$input getName]
+}
+utl::info FLW 957 "$moved_count late clock pins moved to a nearer leaf, $removed_count idle buffers removed"
 
 global_connect
 
