@@ -15,6 +15,8 @@ HANDOFF_TOP_SOURCE  ?= $(TOP_BUILD)
 HANDOFF_LANE_VIEWS  ?= $(TOP_LANE_VIEWS)
 
 HANDOFF_SCRIPT    := $(HANDOFF_REPOSITORY)/flow/handoff.tcl
+HANDOFF_TCL       := $(HANDOFF_SCRIPT) $(HANDOFF_REPOSITORY)/flow/common/views.tcl \
+  $(HANDOFF_REPOSITORY)/flow/common/kit.tcl
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/egret_lane_$(corner).lib)
 HANDOFF_OPENROAD  := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
@@ -53,14 +55,14 @@ $(HANDOFF_BUILD)/$(1)/$(1)_func.sdc $(HANDOFF_BUILD)/$(1)/$(1)_shift.sdc: $(HAND
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_BUILD)/$(1)/$(1).lef: $(2)/final.odb $(HANDOFF_SCRIPT)
+$(HANDOFF_BUILD)/$(1)/$(1).lef: $(2)/final.odb $(HANDOFF_TCL)
 	$(call handoff_session,$(1),$(2),$(3),abstract,)
 
-$(HANDOFF_BUILD)/$(1)/$(1).spef: $(2)/final.odb $(HANDOFF_SCRIPT)
+$(HANDOFF_BUILD)/$(1)/$(1).spef: $(2)/final.odb $(HANDOFF_TCL)
 	$(call handoff_session,$(1),$(2),$(3),parasitics,)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(1)/$(1)_$(corner).lib) &: $(2)/final.odb \
-  $(HANDOFF_BUILD)/$(1)/$(1).spef $(HANDOFF_REPOSITORY)/sdc/$(1)_func.sdc $(HANDOFF_SCRIPT) $(4)
+  $(HANDOFF_BUILD)/$(1)/$(1).spef $(HANDOFF_REPOSITORY)/sdc/$(1)_func.sdc $(HANDOFF_TCL) $(4)
 	$(call handoff_session,$(1),$(2),$(3),liberty,slow)
 	$(call handoff_session,$(1),$(2),$(3),liberty,typical)
 	$(call handoff_session,$(1),$(2),$(3),liberty,fast)

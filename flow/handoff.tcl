@@ -9,6 +9,8 @@ set level      $::env(HANDOFF_LEVEL)
 set step       $::env(HANDOFF_STEP)
 set output     $::env(HANDOFF_OUTPUT)
 
+source $repository/flow/common/views.tcl
+
 set_thread_count $::env(HANDOFF_THREADS)
 source $platform/liberty_suppressions.tcl
 
@@ -21,13 +23,7 @@ source $platform/liberty_suppressions.tcl
 if {$step eq "liberty"} {
   set corner     $::env(HANDOFF_CORNER)
   set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-  foreach vt $::env(HANDOFF_VT) {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-  }
+  read_kit_liberty $::env(HANDOFF_VT) $kit_corner
 
   # The SRAM has a typical view only, the partition one for each corner
   if {$level eq "egret_cdr"} {
@@ -130,18 +126,8 @@ if {$step eq "liberty"} {
   # The functional SDC is read without its port drivers, derates and
   # uncertainty. A driver would add its delay to every arc of the model, and
   # the user of the view applies its own derates and uncertainty.
-  set file [open $repository/sdc/${level}_func.sdc]
-  set text [string map {"\\\n" " "} [read $file]]
-  close $file
-  set kept {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $line]} continue
-    lappend kept $line
-  }
   set constraints [file join $::env(TMPDIR) handoff_[pid].sdc]
-  set file [open $constraints w]
-  puts $file [join $kept "\n"]
-  close $file
+  write_view_constraints $repository/sdc/${level}_func.sdc $constraints
 
   set ::clock_tree_built 1
   source $constraints

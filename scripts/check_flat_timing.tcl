@@ -30,13 +30,8 @@ if {$corner ni {SS FF}} {
 # =============================================================================
 
 # One corner in the session, every threshold flavour of it
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-}
+source $repository/flow/common/kit.tcl
+read_kit_liberty {LVT RVT SLVT} $corner
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 read_verilog $lane_netlist
@@ -615,43 +610,7 @@ if {$mode eq "func"} {
 # Coverage per clock group
 # =============================================================================
 
-# The clock at an endpoint's register, or "port"
-proc endpoint_domain {pin} {
-  if {[get_property $pin is_port]} {
-    return port
-  }
-  foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
-    if {[get_property $other is_register_clock]} {
-      set clocks [get_property $other clocks]
-      if {[llength $clocks]} {
-        return [get_name [lindex $clocks 0]]
-      }
-    }
-  }
-  return unclocked
-}
-
-# Held by a constant, on the pin or on every arc onward from it
-proc held_by_constant {pin} {
-  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-    return 1
-  }
-  if {[get_property $pin is_port]} {
-    return 0
-  }
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  set arcs 0
-  set blocked 0
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    incr arcs
-    if {[$edge is_disabled_constant]} {
-      incr blocked
-    }
-  }
-  $edges finish
-  return [expr {$arcs > 0 && $blocked == $arcs}]
-}
+source $repository/flow/common/endpoints.tcl
 
 # Whether a path that ends at the pin is checked there
 proc has_check {pin} {
@@ -664,13 +623,6 @@ proc has_check {pin} {
     }
   }
   return 0
-}
-
-proc has_fanin {pin} {
-  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
-  set found [$edges has_next]
-  $edges finish
-  return $found
 }
 
 # Endpoints without a check in this mode go to a list, so that the driver can

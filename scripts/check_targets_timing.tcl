@@ -23,13 +23,8 @@ foreach file [concat $netlists [dict values $spefs]] {
 # Design
 # =============================================================================
 
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-}
+source $repository/flow/common/kit.tcl
+read_kit_liberty {LVT RVT SLVT} $corner
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 foreach netlist $netlists {

@@ -104,12 +104,7 @@ proc net_hpwl {net} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+    lassign [pin_location $iterm] x y
     lappend xs $x
     lappend ys $y
   }

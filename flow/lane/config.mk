@@ -27,18 +27,10 @@ export SDC_FILE         = $(LANE_REPOSITORY)/sdc/egret_lane_func.sdc
 # Synthesis
 # =============================================================================
 
-# slang drops the RTL's assertions (--ignore-assertions in the ORFS preamble)
-export SYNTH_HDL_FRONTEND      = slang
+include $(LANE_REPOSITORY)/flow/common/synthesis.mk
 
 # Map at the slow corner. The platform default is the fast one.
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT
-
-# The stock FAx1/HAxp5 adder map is slow at SS, so let ABC build the adders
-export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
-export ABC_AREA                = 0
-export ABC_CLOCK_PERIOD_IN_PS  = 888.89
 
 # Keep egret_pin and the elastic buffer as modules so that cell names stay
 # readable. Constants still cross the module edges, else the step table's zero

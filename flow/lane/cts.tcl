@@ -10,8 +10,6 @@ load_fast_corner
 open_stage 7_place
 read_constraints func
 
-set block [ord::get_db_block]
-
 # Clock nets are routed on M4 to M6, mostly on M4 and M5
 set_wire_rc -clock -layers {M4 M5}
 
@@ -32,27 +30,10 @@ proc sink_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Places a buffer at x y (dbu) that drives the given pins over a new net. The
-# net's name must differ from the buffer's: a SPEF node or a Verilog wire of
-# the same name as an instance is read as that instance.
-proc add_clock_buffer {master_name name net_name x y loads} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  foreach iterm $loads {
-    set source [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  return $buffer
-}
+source $repository/flow/common/cts.tcl
 
 # Sinks and their places
+set block [ord::get_db_block]
 set core_sinks {}
 foreach iterm [[$block findNet clk_core] getITerms] {
   lassign [sink_location $iterm] x y
@@ -198,47 +179,25 @@ foreach stage_input [get_pins u_elastic_buffer/u_read_pointer_sync/first_stage*/
 # Constraints on the built tree
 # =============================================================================
 
-# With the tree in place the port delays count from the registers' mean
-# arrival, which the SDC finds once the flag is set
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints func
-
-puts "After the clock trees"
-foreach scene {slow fast} {
-  report_clock_latency -scenes $scene -digits 1
-}
-puts [format "Before repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
-  [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
+constrain_built_tree
 
 # =============================================================================
 # Timing repair at both corners
 # =============================================================================
 
-# scan_enable is left free, so that each scan input's path from the previous
-# flop is timed and gets its hold repair here, as it will be checked in shift
-unset_case_analysis [get_ports scan_enable]
-
 # Hold loses up to 13 ps between this estimate and the global routes, which
 # repair the rest. A margin of 20 ps here took 5,700 buffers, whose input-port
 # share overflowed the global routes under the PHY pins.
-repair_timing -setup -setup_margin 20 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 15 -verbose
-
-set_case_analysis 0 [get_ports scan_enable]
+repair_corners 20 15
 
 # =============================================================================
 # Legal placement
 # =============================================================================
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
+legalize_placement
 global_connect
 
 estimate_parasitics -placement
-puts [format "After repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
-  [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
+puts [format "After repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" {*}[corner_slack]]
 
 save_stage 8_cts

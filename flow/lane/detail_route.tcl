@@ -15,15 +15,7 @@ set_thread_count 6
 # Routing
 # =============================================================================
 
-detailed_route \
-  -output_drc $build/reports/10_detail_route.drc.rpt \
-  -verbose 1
-
-set violations [drt::detailed_route_num_drvs]
-utl::info FLW 950 "$violations routing violations after detailed routing"
-if {$violations} {
-  utl::error FLW 951 "detailed routing left $violations violations, listed in $build/reports/10_detail_route.drc.rpt"
-}
+route_details $build/reports/10_detail_route.drc.rpt error
 
 # The ASAP7 technology LEF has no antenna rules, so this finds nothing
 check_antennas -report_file $build/reports/10_detail_route.antenna.rpt
@@ -32,16 +24,6 @@ check_antennas -report_file $build/reports/10_detail_route.antenna.rpt
 # Fill
 # =============================================================================
 
-# Plain fillers only, since decap cells placed after routing can come too close
-# to the wires over them. Each threshold flavour needs its own, to match the
-# implant of the cells beside a gap.
-set fillers {}
-foreach vt $::env(LANE_VT) {
-  set tag [string map {VT {}} $vt]
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+place_fillers $::env(LANE_VT)
 
 save_stage 10_detail_route

@@ -7,13 +7,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 10_detail_route
 
-# Written before any extraction, which drops the router's patches
-write_def $build/final.def
-set physical [list TAPCELL_ASAP7_75t_$primary_tag]
-foreach vt $::env(LANE_VT) {
-  set tag [string map {VT {}} $vt]
-  lappend physical FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-write_verilog -remove_cells $physical $build/final.v
+write_final_files $::env(LANE_VT)
 
 save_stage final

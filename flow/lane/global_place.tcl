@@ -23,9 +23,6 @@ global_placement \
 
 # Buffers that the timing-driven passes added get their supplies
 global_connect
-
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_placed_slack
 
 save_stage 5_global_place

@@ -41,14 +41,7 @@ read_constraints func
 # routed again, which can move a path by a few ps, so the slack is checked
 # again and another pass is run if it has fallen below the margins.
 proc repair_pass {} {
-  unset_case_analysis [get_ports scan_enable]
-  if {[scene_slack slow max] < 10 || [scene_slack fast max] < 10} {
-    repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
-  }
-  if {[scene_slack slow min] < 5 || [scene_slack fast min] < 5} {
-    repair_timing -hold -hold_margin 10 -verbose
-  }
-  set_case_analysis 0 [get_ports scan_enable]
+  repair_corners_below 10 10 5 10
 
   global_route -start_incremental
   detailed_placement
@@ -58,17 +51,12 @@ proc repair_pass {} {
 }
 
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set slack [list [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
+  set slack [corner_slack]
   puts [format "Before repair pass %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" $pass {*}$slack]
   if {[tcl::mathfunc::min {*}$slack] >= 5} break
   repair_pass
 }
-set slack [list [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
-puts [format "After repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" {*}$slack]
-if {[tcl::mathfunc::min {*}$slack] < 0} {
-  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1
-  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1
-}
+report_repaired_slack
 
 global_connect
 

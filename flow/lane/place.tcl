@@ -29,10 +29,7 @@ set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 # Timing repair
 # =============================================================================
 
-estimate_parasitics -placement
-puts "Before timing repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_placed_slack "Before timing repair"
 
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -skip_last_gasp -verbose
@@ -42,15 +39,8 @@ if {[sta::worst_slack_cmd max] < 0} {
 # Legal placement
 # =============================================================================
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
+legalize_placement
 global_connect
-
-estimate_parasitics -placement
-puts "After detailed placement"
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_placed_slack "After detailed placement"
 
 save_stage 7_place

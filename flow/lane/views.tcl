@@ -9,22 +9,15 @@ set platform   $::env(FLOW_HOME)/platforms/asap7
 set corner     $::env(LANE_CORNER)
 set views      $build/views
 
+source $repository/flow/common/views.tcl
+
 set_thread_count $::env(LANE_THREADS)
 source $platform/liberty_suppressions.tcl
 
 # Each corner has a session of its own. With several corners loaded, the fast
 # view would carry the slow clock-to-output and hide hold misses at the top.
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(LANE_VT) {
-  set tag [string map {VT {}} $vt]
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
+read_kit $::env(LANE_VT) $kit_corner
 
 read_db $build/final.odb
 
@@ -42,19 +35,9 @@ file delete $spef
 # The functional SDC is read without its port drivers, derates and
 # uncertainty. The driver would add its delay to every arc of the model, and
 # the top puts its own derates and uncertainty on the partition's arcs.
-set file [open $repository/sdc/egret_lane_func.sdc]
-set text [string map {"\\\n" " "} [read $file]]
-close $file
-set kept {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $line]} continue
-  lappend kept $line
-}
 file mkdir $views
 set constraints $views/egret_lane_views_$corner.sdc
-set file [open $constraints w]
-puts $file [join $kept "\n"]
-close $file
+write_view_constraints $repository/sdc/egret_lane_func.sdc $constraints
 
 set ::clock_tree_built 1
 source $constraints

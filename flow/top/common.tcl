@@ -4,30 +4,20 @@
 # =============================================================================
 
 set repository [file normalize [file join [file dirname [info script]] .. ..]]
+set level      top
+set design     egret_cdr
 set build      $::env(TOP_BUILD)
 set views      $::env(TOP_LANE_VIEWS)
 set platform   $::env(FLOW_HOME)/platforms/asap7
 set threads    $::env(TOP_THREADS)
 
-set_thread_count $threads
-set started [clock milliseconds]
+source $repository/flow/common/stage.tcl
 
 # =============================================================================
 # Libraries at the slow corner
 # =============================================================================
 
-source $platform/liberty_suppressions.tcl
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(TOP_VT) {
-  set tag [string map {VT {}} $vt]
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-}
+read_kit $::env(TOP_VT) SS
 
 # The SRAM has a typical view only. The partition's views are written from
 # its placed database.
@@ -56,33 +46,15 @@ proc open_stage {name} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.147
 }
 
-proc save_stage {name} {
-  global build started
-  write_db $build/$name.odb.partial
-  file rename -force $build/$name.odb.partial $build/$name.odb
-  utl::info FLW 803 [format "%s written after %.1f s" $name [expr {([clock milliseconds] - $started) / 1000.0}]]
-}
-
-# Reads a mode's SDC. Any warning (an object not found) or error stops the stage.
-proc read_constraints {mode} {
-  global repository
-  set file $repository/sdc/egret_cdr_$mode.sdc
-  utl::teeStringBegin
-  set failed [catch {source $file} message]
-  set text [utl::teeStringEnd]
-  set warnings [regexp -all -line {^\[(WARNING|ERROR) STA-} $text]
-  if {$failed || $warnings} {
-    utl::error FLW 801 "$file: $warnings warnings while reading constraints. $message"
+# Centre of a pin's shapes, or of its cell where it has none, in dbu
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-}
-
-proc is_placed {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
-      return 1
-    }
-  }
-  return 0
+  return [list $x $y]
 }
 
 # The histogram SRAM of one lane

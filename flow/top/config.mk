@@ -35,18 +35,10 @@ export ADDITIONAL_LIBS  = $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 # Synthesis, as for the partition
 # =============================================================================
 
-# slang drops the RTL's assertions (--ignore-assertions in the ORFS preamble)
-export SYNTH_HDL_FRONTEND      = slang
+include $(TOP_REPOSITORY)/flow/common/synthesis.mk
 
 # Map at the slow corner. The platform default is the fast one.
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT
-
-# The stock FAx1/HAxp5 adder map is slow at SS, so let ABC build the adders
-export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
-export ABC_AREA                = 0
-export ABC_CLOCK_PERIOD_IN_PS  = 888.89
 
 # Keep the units as modules so that cell names stay readable
 export SYNTH_HIERARCHICAL      = 1

@@ -31,38 +31,7 @@ proc um_to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
 
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
-# Places a buffer centred on x y (dbu) that drives the given pins over a new
-# net. The net's name must differ from the buffer's: a SPEF node or a Verilog
-# wire of the same name as an instance is read as that instance.
-proc add_clock_buffer {master_name name net_name x y loads} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  set source "NULL"
-  foreach iterm $loads {
-    set source [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  if {$source ne "NULL"} {
-    [$buffer findITerm A] connect $source
-  }
-  [$buffer findITerm Y] connect $net
-  return $buffer
-}
+source $repository/flow/common/cts.tcl
 
 # The output net of a test clock mux
 proc mux_net {name} {
@@ -471,39 +440,19 @@ global_connect
 # Constraints on the built tree
 # =============================================================================
 
-# With the tree in place the port delays count from the registers' mean
-# arrival, which the SDC finds once the flag is set
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints func
-
-puts "After the clock trees"
-foreach scene {slow fast} {
-  report_clock_latency -scenes $scene -digits 1
-}
-puts [format "Before repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
-  [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
+constrain_built_tree
 
 # =============================================================================
 # Timing repair at both corners
 # =============================================================================
 
-# scan_enable is left free, so that each scan input's path from the previous
-# flop is timed and gets its hold repair here, as it will be checked in shift
-unset_case_analysis [get_ports scan_enable]
-
-repair_timing -setup -setup_margin 20 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 15 -verbose
-
-set_case_analysis 0 [get_ports scan_enable]
+repair_corners 20 15
 
 # =============================================================================
 # Legal placement
 # =============================================================================
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+legalize_placement
 
 # The clock cells stay where the tree was balanced, since the repairs after
 # global routing legalize again and route the moved cells' nets anew. In run
@@ -525,7 +474,6 @@ utl::info FLW 854 "$fixed clock cells fixed in place"
 global_connect
 
 estimate_parasitics -placement
-puts [format "After repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
-  [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]]
+puts [format "After repair, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" {*}[corner_slack]]
 
 save_stage 8_cts

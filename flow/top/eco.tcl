@@ -41,10 +41,6 @@ proc extract_routed_wires {} {
   return $parasitics
 }
 
-proc corner_slack {} {
-  list [scene_slack slow max] [scene_slack slow min] [scene_slack fast max] [scene_slack fast min]
-}
-
 # Master, place and connections of each movable cell, by name
 proc cell_states {} {
   set states {}
@@ -214,14 +210,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # Without a repair the routed database goes on as it came, with its fillers.
 # Otherwise the same plain fillers as after detailed routing fill the gaps.
 if {$repaired} {
-  set fillers {}
-  foreach vt $::env(TOP_VT) {
-    set tag [string map {VT {}} $vt]
-    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
+  place_fillers $::env(TOP_VT)
 } else {
   utl::info FLW 860 "no setup, hold or slew miss at either corner: nothing to repair"
 }

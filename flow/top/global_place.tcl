@@ -62,9 +62,6 @@ utl::info FLW 829 "[llength $apb_cells] cells of u_apb moved to the arm's west e
 
 # Timing-driven placement adds buffers, which join the supplies here
 global_connect
-
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_placed_slack
 
 save_stage 5_global_place

@@ -7,19 +7,15 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set views    $::env(TOP_EARLY_VIEWS)
 set corner   $::env(TOP_CORNER)
 
+source [file join [file dirname [info script]] .. common views.tcl]
+
 set_thread_count $::env(TOP_THREADS)
 source $platform/liberty_suppressions.tcl
 
 # One corner per session: with several loaded, the fast view would take the
 # slow corner's clock-to-output and hide hold misses at the top
 set kit_corner [dict get {slow SS fast FF typical TT} $corner]
-foreach vt $::env(LANE_VT) {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
+read_kit_liberty $::env(LANE_VT) $kit_corner
 
 read_db $::env(TOP_EARLY_DATABASE)
 source $platform/setRC.tcl
@@ -31,18 +27,8 @@ source $platform/setRC.tcl
 # The partition's functional constraints without its port drivers, derates
 # and uncertainty. A driver would be counted into every arc of the view, and
 # the top applies its own derates and uncertainty to the partition's arcs.
-set file [open sdc/egret_lane_func.sdc]
-set text [string map {"\\\n" " "} [read $file]]
-close $file
-set kept {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $line]} continue
-  lappend kept $line
-}
 set constraints $views/egret_lane_views.sdc
-set file [open $constraints w]
-puts $file [join $kept "\n"]
-close $file
+write_view_constraints sdc/egret_lane_func.sdc $constraints
 source $constraints
 
 estimate_parasitics -placement

@@ -59,12 +59,7 @@ foreach net [$block getNets] {
   set driver_side ""
   set driver_x 0
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+    lassign [pin_location $iterm] x y
     set side [expr {$y <= $lane_bottom + $edge ? "south" : ($y >= $lane_top - $edge ? "north" : "")}]
     if {[$iterm isOutputSignal]} {
       set driver_side $side
@@ -148,10 +143,7 @@ set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 # Timing repair
 # =============================================================================
 
-estimate_parasitics -placement
-puts "Before timing repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_placed_slack "Before timing repair"
 
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -verbose
@@ -173,12 +165,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 
 optimize_mirroring
 check_placement -verbose
-
 global_connect
-
-estimate_parasitics -placement
-puts "After detailed placement"
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_placed_slack "After detailed placement"
 
 save_stage 7_place

@@ -4,42 +4,9 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source $repository/flow/common/report.tcl
 
-set stage $::env(TOP_STAGE)
-set mode  $::env(TOP_MODE)
-set stage_number [expr {$stage eq "final" ? 11 : [scan $stage %d]}]
-set tree_built [expr {$stage_number >= 8}]
-
-# From the clock trees on, hold is also reported at the fast corner
-if {$tree_built} {
-  source [file join [file dirname [info script]] corners.tcl]
-  load_fast_corner
-}
-
-open_stage $stage
-
-# With a tree the wires are counted before the SDC is read, since its port
-# delays refer to the registers' mean clock arrival
-if {$tree_built} {
-  set parasitics [load_parasitics $stage]
-  set ::clock_tree_built 1
-}
-read_constraints $mode
-
-file mkdir $build/reports
-utl::teeFileBegin $build/reports/$stage.$mode.rpt
-if {$tree_built} {
-  puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C) and fast corner (FF, 0.77 V, 0 C)"
-  puts "Parasitics $parasitics, clocks propagated"
-} else {
-  puts "Stage $stage, mode $mode, slow corner (SS, 0.63 V, 100 C)"
-  if {[is_placed]} {
-    estimate_parasitics -placement
-    puts "Parasitics estimated from placement"
-  } else {
-    puts "No placement yet: wires are not counted"
-  }
-}
+begin_stage_report $::env(TOP_STAGE) $::env(TOP_MODE)
 
 # Slack and clock budget misses are reported and keep the database, since
 # sign-off and the own checks judge them on the routed design. Structural
@@ -97,46 +64,6 @@ puts [format "Cells %.1f um2, taps %.1f um2, macros %.1f um2 over an L core of %
 # =============================================================================
 # Coverage per clock group
 # =============================================================================
-
-# The domain of an endpoint: the clock at its register's clock pin, or the port
-proc endpoint_domain {pin} {
-  if {[get_property $pin is_port]} {
-    return port
-  }
-  set inst [get_cells -of_objects $pin]
-  foreach clock_pin [get_pins -of_objects $inst -filter "direction==input"] {
-    if {[get_property $clock_pin is_register_clock]} {
-      set clocks [get_property $clock_pin clocks]
-      if {[llength $clocks]} {
-        return [get_name [lindex $clocks 0]]
-      }
-    }
-  }
-  return unclocked
-}
-
-# An endpoint that a constant holds, or whose every arc onward a constant on
-# another input of the cell blocks (an AND with a tied-low input)
-proc held_by_constant {pin} {
-  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-    return 1
-  }
-  if {[get_property $pin is_port]} {
-    return 0
-  }
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  set arcs 0
-  set blocked 0
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    incr arcs
-    if {[$edge is_disabled_constant]} {
-      incr blocked
-    }
-  }
-  $edges finish
-  return [expr {$arcs > 0 && $blocked == $arcs}]
-}
 
 # Whether something drives the net of a pin or an output port
 proc is_driven {pin} {
@@ -218,64 +145,30 @@ if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] registers without a clock, first [lrange $unclocked 0 9]"
 }
 
-set groups [sta::path_group_names]
-array set checked {}
-array set violated {}
-array set untested {}
-set unconstrained {}
-set unconnected {}
-foreach pin [sta::endpoints] {
-  set hit 0
-  foreach group $groups {
-    set slack [sta::endpoint_slack $pin $group max]
-    if {$slack < 1e20} {
-      set hit 1
-      incr checked($group)
-      if {$slack < 0} { incr violated($group) }
-    }
-  }
-  if {$hit} continue
-  set domain [endpoint_domain $pin]
+# Why an endpoint is untested, and the list that takes its name
+proc untested_reason {pin} {
   if {[held_by_constant $pin]} {
-    incr untested($domain,constant)
-  } elseif {![is_driven $pin]} {
-    incr untested($domain,unconnected)
-    lappend unconnected [get_full_name $pin]
-  } elseif {[dict exists $unconstrained_endpoints [get_full_name $pin]]} {
-    # Cut by this mode's exceptions; the other mode must time it
-    incr untested($domain,excepted)
-    lappend unconstrained [get_full_name $pin]
-  } elseif {[get_property $pin is_port]} {
-    # A port with a delay and no slack: an exception cuts it
-    incr untested($domain,excepted)
-  } else {
-    # A macro pin that ends a path without a check of its own: the SRAM's
-    # write clock, or a partition output the top leaves unused
-    incr untested($domain,no_check)
+    return constant
   }
+  if {![is_driven $pin]} {
+    return {unconnected unconnected}
+  }
+  # Cut by this mode's exceptions; the other mode must time it
+  if {[dict exists $::unconstrained_endpoints [get_full_name $pin]]} {
+    return {excepted unconstrained}
+  }
+  # A port with a delay and no slack: an exception cuts it
+  if {[get_property $pin is_port]} {
+    return excepted
+  }
+  # A macro pin that ends a path without a check of its own: the SRAM's
+  # write clock, or a partition output the top leaves unused
+  return no_check
 }
 
-# Coverage per mode and the worst path per clock follow Timing Report Basics,
-# sections 4 (report_analysis_coverage) and 5 (path groups). OpenSTA has no
-# coverage report, so every endpoint is counted here as checked or untested.
-puts ""
-puts "Setup coverage by path group (endpoints)"
-puts [format "%-14s %9s %9s %9s" group checked met violated]
-foreach group $groups {
-  if {![info exists checked($group)]} continue
-  set bad [expr {[info exists violated($group)] ? $violated($group) : 0}]
-  puts [format "%-14s %9d %9d %9d" $group $checked($group) [expr {$checked($group) - $bad}] $bad]
-}
-puts ""
-puts "Untested endpoints by domain"
-puts [format "%-14s %-14s %9s" domain reason endpoints]
-foreach key [lsort [array names untested]] {
-  lassign [split $key ,] domain reason
-  puts [format "%-14s %-14s %9d" $domain $reason $untested($key)]
-}
-if {![array size untested]} {
-  puts "none"
-}
+set groups [sta::path_group_names]
+count_endpoints $groups
+report_coverage $groups
 
 # An endpoint that this mode's exceptions leave unconstrained must be timed in
 # the other mode. The functional report runs first and leaves its list for the
@@ -306,39 +199,13 @@ if {$mode eq "func"} {
   }
 }
 
-# Scan inputs wait for their chain until stitching, and nothing else may float
-set floating {}
-foreach name $unconnected {
-  if {$stage_number < 6 && [regexp {/SI$} $name]} continue
-  lappend floating $name
-}
-if {[llength $floating]} {
-  lappend failures "[llength $floating] endpoints have no driver, first [lrange $floating 0 9]"
-}
+lappend failures {*}[floating_failures]
 
 # =============================================================================
 # Slack per clock
 # =============================================================================
 
-puts ""
-puts "Setup slack by path group (ps)"
-puts [format "%-14s %9s %11s" group WNS TNS]
-foreach group $groups {
-  if {![info exists checked($group)]} continue
-  set worst 1e30
-  set total 0.0
-  foreach pin [sta::endpoints] {
-    set slack [sta::endpoint_slack $pin $group max]
-    if {$slack < $worst} { set worst $slack }
-    if {$slack < 0} { set total [expr {$total + $slack}] }
-  }
-  puts [format "%-14s %9.1f %11.1f" $group $worst $total]
-}
-
-puts ""
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_group_slack $groups
 
 # =============================================================================
 # Slack at each corner and the clock trees
@@ -358,19 +225,6 @@ proc group_slack {scene side} {
     dict set found $group [list [expr {min($worst, $slack)}] [expr {$total + min($slack, 0.0)}]]
   }
   return $found
-}
-
-# In shift mode every scan flop takes SI, so hold on a scan flop's D pin or at
-# an output only concerns a functional path
-proc is_functional_in_shift {path_end} {
-  if {[$path_end is_output_delay]} {
-    return 1
-  }
-  set pin [$path_end pin]
-  if {[get_property $pin is_port]} {
-    return 0
-  }
-  return [expr {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]}]
 }
 
 if {$tree_built} {
@@ -394,34 +248,11 @@ if {$tree_built} {
     }
   }
 
-  puts ""
-  puts "Slack by corner (ps)"
-  puts [format "%-8s %9s %11s %9s %11s %11s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "functional"]
-  foreach scene {slow fast} {
-    set setup [scene_slack $scene max]
-    set hold  [scene_slack $scene min]
-    set scan_hold 1e30
-    set functional_hold 1e30
-    set functional_ends 0
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
-                        -endpoint_path_count 1 -slack_max 0] {
-      set slack [sta::time_sta_ui [$path_end slack]]
-      if {$mode eq "shift" && [is_functional_in_shift $path_end]} {
-        set functional_hold [expr {min($functional_hold, $slack)}]
-        incr functional_ends
-      } else {
-        set scan_hold [expr {min($scan_hold, $slack)}]
-      }
-    }
-    puts [format "%-8s %9.1f %11.1f %9.1f %11.1f %11s" $scene $setup [scene_tns $scene max] \
-      $hold [scene_tns $scene min] [expr {$functional_ends ? [format %.1f $functional_hold] : "-"}]]
+  dict for {scene slack} [report_corner_slack $mode] {
+    lassign $slack setup hold scan_hold
     if {$setup < 0 || $scan_hold < 0} {
       lappend misses [format "negative slack at the %s corner: setup %.1f ps, hold %.1f ps" \
         $scene $setup [expr {min($hold, $scan_hold)}]]
-    }
-    if {$functional_ends} {
-      puts [format "Not met: hold on %d functional endpoints in shift mode, worst %.1f ps at the %s corner" \
-        $functional_ends $functional_hold $scene]
     }
   }
 
@@ -525,38 +356,13 @@ if {$tree_built} {
 # Crossings
 # =============================================================================
 
-# Every path between two clocks must end on a set_max_delay, and none may keep a
-# hold check
-set clocks [all_clocks]
-foreach from $clocks {
-  foreach to $clocks {
-    if {$from eq $to} continue
-    set from_name [get_name $from]
-    set to_name [get_name $to]
-    foreach path_end [find_timing_paths -from $from -to $to -path_delay max \
-                        -group_path_count 100000 -endpoint_path_count 1] {
-      if {![$path_end is_path_delay]} {
-        lappend failures "unbounded crossing $from_name to $to_name at [get_full_name [$path_end pin]]"
-      }
-    }
-    foreach path_end [find_timing_paths -from $from -to $to -path_delay min \
-                        -group_path_count 100000 -endpoint_path_count 1] {
-      lappend failures "crossing $from_name to $to_name keeps a hold check at [get_full_name [$path_end pin]]"
-    }
-  }
-}
+lappend failures {*}[crossing_failures]
 
 # =============================================================================
 # Worst paths
 # =============================================================================
 
-foreach group $groups {
-  if {![info exists checked($group)]} continue
-  puts ""
-  puts "Worst setup path in group $group"
-  report_checks -path_delay max -path_group [list $group] -group_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1
-}
+report_worst_paths $groups
 
 # =============================================================================
 # Layout checks
@@ -600,36 +406,11 @@ if {$stage_number >= 6} {
   }
 }
 
-# Every supply pin is on its supply net
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne $type} {
-      incr open_supplies
-      if {$open_supplies <= 10} {
-        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
-      }
-    }
-  }
-}
+lappend failures {*}[supply_failures]
 
 # =============================================================================
 # Verdict
 # =============================================================================
 
-puts ""
-foreach miss $misses {
-  puts "MISS: $miss"
-}
-foreach failure $failures {
-  puts "FAIL: $failure"
-}
-utl::teeFileEnd
-
-if {[llength $failures]} {
-  utl::error FLW 910 "$stage $mode: [llength $failures] checks failed"
-}
+end_stage_report $misses $failures
 puts "$stage $mode: checks passed"

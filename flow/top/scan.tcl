@@ -4,6 +4,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source $repository/flow/common/scan.tcl
 
 # Runs as 4_scan_swap after the grid, or as 6_scan_stitch after global placement
 set stage $::env(TOP_STAGE)
@@ -13,7 +14,6 @@ if {![dict exists $inputs $stage]} {
 }
 open_stage [dict get $inputs $stage]
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # The top's own chains, by the test clock mux at the root of their tree
@@ -22,73 +22,6 @@ set chains {
   17 u_clock_mux_core
   18 u_clock_mux_core
   19 u_clock_mux_pclk
-}
-
-# =============================================================================
-# Swap
-# =============================================================================
-
-# DFFHQN becomes SDFH and DFFLQN becomes SDFL, in the same drive and flavour.
-# The reset synchronizers' DFFASRHQN have no scan twin and stay as they are.
-# Every scan enable joins scan_enable now; SI is joined when the chains are
-# stitched after global placement. A flop placed in the floorplan keeps its
-# place; the floorplan left room for the scan twin's width.
-proc swap_flops {} {
-  global db block
-  set scan_enable [[$block findBTerm scan_enable] getNet]
-
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^DFF[HL]QNx[0-9]_} [[$inst getMaster] getName]]} {
-      lappend flops $inst
-    }
-  }
-
-  array set swapped {}
-  foreach inst $flops {
-    set name [$inst getName]
-    regsub {^DFF([HL])QN(x[0-9])_} [[$inst getMaster] getName] {SDF\1\2_} twin
-    set master [$db findMaster $twin]
-    if {$master eq "NULL"} {
-      utl::error FLW 821 "no scan twin $twin for $name"
-    }
-
-    set connections {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend connections [[$iterm getMTerm] getName] $net
-      }
-    }
-
-    set status [$inst getPlacementStatus]
-    set orient [$inst getOrient]
-    lassign [$inst getLocation] x y
-    odb::dbInst_destroy $inst
-    set scan [odb::dbInst_create $block $master $name]
-    if {$status ne "NONE"} {
-      $scan setOrient $orient
-      $scan setLocation $x $y
-      $scan setPlacementStatus $status
-    }
-    foreach {pin net} $connections {
-      [$scan findITerm $pin] connect $net
-    }
-    [$scan findITerm SE] connect $scan_enable
-    incr swapped($twin)
-  }
-
-  global_connect
-
-  foreach twin [lsort [array names swapped]] {
-    utl::info FLW 822 [format "%-24s %6d" $twin $swapped($twin)]
-  }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match SDF* [$master getName]]} {
-      utl::info FLW 823 "not a scan flop: [$inst getName] ([$master getName])"
-    }
-  }
 }
 
 # =============================================================================
@@ -163,64 +96,8 @@ proc takes_outside_data {inst mux} {
 }
 
 # =============================================================================
-# Order
-# =============================================================================
-
-# Columns of a serpentine over the flops, west to east, starting downward from
-# the north
-proc serpentine {insts} {
-  if {![llength $insts]} {
-    return {}
-  }
-  set xs {}
-  set ys {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  set width  [expr {max($x1 - $x0, 1)}]
-  set height [expr {max($y1 - $y0, 1)}]
-
-  # Column width that balances the jog across a column against the step along it
-  set column  [expr {sqrt(3.0 * $width * $height / [llength $insts])}]
-  set columns [expr {max(2, 2 * int(round($width / $column / 2.0)))}]
-
-  set keyed {}
-  foreach inst $insts x $xs y $ys {
-    set index [expr {min($columns - 1, int(($x - $x0) * $columns / ($width + 1)))}]
-    set along [expr {$index % 2 ? $y - $y0 : $y1 - $y}]
-    lappend keyed [list [expr {wide($index) * 100000000 + $along}] $inst]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend order [lindex $item 1]
-  }
-  return $order
-}
-
-# =============================================================================
 # Stitch
 # =============================================================================
-
-proc output_net {inst} {
-  set qn [$inst findITerm QN]
-  set net [$qn getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_qn"]
-    $qn connect $net
-  }
-  return $net
-}
-
-proc pin_centre {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Removes a net that only its driver holds, and walks back through buffers
 # and ties that drive nothing else. A net left behind with a port's name would
@@ -270,15 +147,7 @@ proc stitch_chains {} {
   # Falling-edge flops shift first, then one serpentine cut into equal chains
   set orders {}
   foreach mux {u_clock_mux_core u_clock_mux_pclk} {
-    set falling {}
-    set rising {}
-    foreach inst $members($mux) {
-      if {[string match SDFL* [[$inst getMaster] getName]]} {
-        lappend falling $inst
-      } else {
-        lappend rising $inst
-      }
-    }
+    lassign [split_by_edge $members($mux)] falling rising
     set flops [concat [serpentine $falling] [serpentine $rising]]
     set own   [dict keys [dict filter $chains value $mux]]
     set size  [expr {([llength $flops] + [llength $own] - 1) / [llength $own]}]
@@ -289,50 +158,13 @@ proc stitch_chains {} {
     }
   }
 
+  # Keep a synchronizer's first stage or a capture register off each chain's
+  # end. The RTL ties the scan output low through a buffer: the last flop
+  # takes the port, and the buffer and tie go with their nets.
   dict for {chain order} $orders {
-    set mux [dict get $chains $chain]
-
-    # Keep a synchronizer's first stage or a capture register off the chain's end
-    set last [expr {[llength $order] - 1}]
-    for {set i $last} {$i >= 0} {incr i -1} {
-      if {![takes_outside_data [lindex $order $i] $mux]} break
-    }
-    if {$i < 0} {
-      utl::error FLW 825 "chain $chain has no flop that may end it"
-    }
-    if {$i != $last} {
-      set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
-    }
-
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $scan_in connect $previous
-    }
-    set length 0.0
-    lassign [pin_centre $scan_in] px py
-    foreach inst $order {
-      [$inst findITerm SI] connect $previous
-      set previous [output_net $inst]
-      lassign [$inst getLocation] x y
-      set length [expr {$length + abs($x - $px) + abs($y - $py)}]
-      set px $x
-      set py $y
-    }
-
-    # The RTL ties the scan output low through a buffer. The last flop takes the
-    # port, and the buffer and tie go with their nets.
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
-    if {$tie_net ne "NULL"} {
-      remove_dead_drivers $tie_net
-    }
-    lassign [pin_centre $scan_out] x y
-    set length [expr {($length + abs($x - $px) + abs($y - $py)) / 1000.0}]
-
+    set mux    [dict get $chains $chain]
+    set order  [choose_chain_end $chain $order $mux]
+    set length [stitch_chain $chain $order remove_dead_drivers]
     utl::info FLW 826 [format "chain %d on the %s tree: %d flops, %.0f um of Manhattan wire" \
       $chain [string map {u_clock_mux_ ""} $mux] [llength $order] $length]
   }
@@ -342,8 +174,10 @@ proc stitch_chains {} {
 # Stage
 # =============================================================================
 
+# A flop placed in the floorplan keeps its place; the floorplan left room for
+# the scan twin's width
 if {$stage eq "4_scan_swap"} {
-  swap_flops
+  swap_scan_flops
 } else {
   stitch_chains
   set faults [scan_output_faults]
