@@ -83,7 +83,9 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   # margin, run top-route-4's first round left 10 of 72 pins over the limit,
   # hence the same 20% as after global routing.
   if {$slew_miss} {
+    unset_case_analysis [get_ports {scan_mode scan_enable}]
     repair_design -slew_margin 20 -verbose
+    set_case_analysis 0 [get_ports {scan_mode scan_enable}]
   }
   # The second routed top's SRAM write-mask paths read 11.6 ps better on
   # their global routes than on their extracted wires, and a 5 ps hold margin
@@ -188,7 +190,9 @@ for {set round 1} {$round <= 2} {incr round} {
   unset_case_analysis [get_ports scan_enable]
   lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
   set_case_analysis 0 [get_ports scan_enable]
+  unset_case_analysis [get_ports {scan_mode scan_enable}]
   set slew_count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports {scan_mode scan_enable}]
   set spread [balance_spread extracted]
   puts [format "Before round %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps, %d pins over the slew limit, clk_core groups %.1f ps apart" \
     $round $slow_setup $slow_hold $fast_setup $fast_hold $slew_count $spread]

@@ -63,8 +63,13 @@ read_constraints func
 # the incremental route stopped with GRT-0232 on every rerouted net.
 # A 10% margin left 72 pins over the limit on run top-route-4's extracted
 # wires after detailed routing, hence 20%.
+# The test controls are freed for it, as at placement: held at 0, the
+# scan_mode net into the clock mux selects kept 0.43 ns of slew at sign-off
+# of run top-route-5.
+unset_case_analysis [get_ports {scan_mode scan_enable}]
 puts "Before slew repair, [sta::max_slew_violation_count] pins over the slew limit"
 repair_design -slew_margin 20 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion \
