@@ -231,3 +231,23 @@ did not reach or measure that figure.
      - -
      - 0 (router)
      - -
+   * - `top-route-5 <top-route-5.rst>`_
+     - 6036fab
+     - egret_lane
+     - sign-off from an empty build/, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 5,893
+   * - `top-route-5 <top-route-5.rst>`_
+     - 3673da0
+     - egret_cdr
+     - sign-off from an empty build/, SIGNOFF FAIL on stale pending rows; slew and sdc open
+     - +22.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 6,085 (top cells)

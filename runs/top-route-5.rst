@@ -124,3 +124,109 @@ idle. Tried on this run's placed database in a scratch build::
 and the tree stage's register arrivals then span 409.7 to 476.7 ps at SS
 (67 ps, placement estimate). This run's databases carry the fault; the
 next run of the top from its tree stage carries the fix.
+
+Top: sign-off
+=============
+
+The ECO stage read setup +22.1 ps at SS and hold +12.0 ps at FF in both
+modes. ``signoff run signoff/egret_cdr.toml -j 14 --record`` on the final
+database took 92 minutes (drc 44)::
+
+    FAIL  ir           2 of 4 items passed, 3021 s
+            fail pending/drop/VDD: nothing fails under the pending row egret_cdr:ir:drop/VDD: remove the row
+    OPEN  electrical   7 of 13 items passed, 3265 s
+            fail slew/func/SS: 4 pins over; worst wire30509/A 0.4429 ns (at most 0.32), u_clock_mux_rclk0/u_clock_mux_rclk0_select_30610/A 0.4277 ns (at most 0.32)
+    FAIL  slack        39 of 41 items passed, 3265 s
+            fail pending/hold/func/FF: nothing fails under the pending row egret_cdr:slack:hold/func/FF: remove the row
+    OPEN  sdc          28 of 30 items passed, 5088 s
+    FAIL  record       0 of 1 items passed, 0 s
+    figures: ... die_area_um2=2.0282e+05 ... power_mw=296.57 period_ns=0.88889 setup_slack_ns=0.022093 hold_slack_ns=0.011963 ...
+    SIGNOFF FAIL egret_cdr (not signed off): 25 passed; failed: ir, slack, record; open: electrical, sdc; not applicable: frozen, antenna, rebuilt, faults
+
+The three failed checks fail only on rows of signoff/pending that no longer
+cover a miss: hold at FF (now +12.0 ps), IR drop (now VDD 2.08%, 14.6 mV,
+and VSS 1.89%, 13.2 mV, against 2.4%) and the record row (the run wrote its
+figures to runs/signoff.csv). Those rows are removed; the run was not
+repeated with the new list. The open items are the slew of the scan_mode
+net (4 pins at SS, 2 at TT and FF, from 276 in run top-route-2), whose
+cause is in the pending row and fixed in commit fc5a2a5 for the next run,
+and the PHY port budgets that the sdc check reads at the top's own
+registers (a 'tool:' row). drc, lvs, routing, grid, clocks, crossings,
+equiv, gatesim, mutants and coverage passed.
+
+Own checks
+==========
+
+.. list-table:: Own checks on the top-route-5 levels
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - floorplan-top
+     - pass
+     - APB unit on the arm's west edge, SRAMs between their straps, routing layers
+   * - xprop
+     - pass
+     - no control output unknown after reset
+   * - scan-lane, scan-top
+     - pass
+     - top 20 chains, 46,755 flops
+   * - flat-timing
+     - fail
+     - hold -30.0 ps at FF (clk_core, scan_clk); setup +22.1 ps at SS; phy-budgets pass
+   * - targets
+     - fail
+     - clk_core skew 165.1 ps SS, 135.2 ps FF (limit 100); all other figures pass
+
+Flat timing's hold miss is on the paths from the partitions' elastic-buffer
+read registers to the top's band registers, whose leaf
+(clkbuf_leaf_51_clk_core_bar_net, 27 loads) takes 81 ps at FF::
+
+    u_lane4/u_elastic_buffer/read_symbols[173]/CLK   258.8   (launch, FF)
+    u_read_port/band_symbols[973]/CLK                341.8   (capture)
+    -30.0   slack (VIOLATED)
+
+The top's sign-off, with the partition's Liberty view, reads the same paths
+as met. The difference between the view and the flat netlist on these
+paths has not been traced; the margin the ECO stage leaves on the
+partition's outputs is the next step.
+
+The targets check's pointer figures on both levels (shared launch path
+counted once) are 30.6 ps (write) and 20.3 ps (read) at SS against 120 ps,
+bound 118 ps against 300 and 700 ps; rclk insertion 298 ps and skew 42.4 ps;
+clk_core insertion 556.9 ps.
+
+Times
+=====
+
+.. list-table:: Stage times of run top-route-5
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Partition, synthesis to views (13 threads)
+     - 45 min
+   * - Partition sign-off (3 jobs, beside the top)
+     - 37 min
+   * - Top floorplan to placement (12 threads)
+     - 14 min
+   * - Top tree stage
+     - 5 min
+   * - Top global route
+     - 1 h 55
+   * - Top detailed route
+     - 30 min
+   * - Top ECO (two rounds)
+     - 50 min
+   * - Top final stage and GDS
+     - 15 min
+   * - Top sign-off (14 jobs)
+     - 1 h 32
+   * - Own checks (beside the sign-off)
+     - about 1 h 20 (top scan shift simulation 1 h 15)
+
+From an empty build/ to the top's sign-off took about 6 h 35 of wall time
+here, including the grid-stage stop and restart (12 minutes). The hour
+that the 30 ps hold margin added to global routing is the largest
+avoidable part.
