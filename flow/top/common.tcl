@@ -103,3 +103,33 @@ proc scan_output_faults {} {
   }
   return $faults
 }
+
+# Removes a net that only its driver holds, and walks back through buffers
+# and ties that drive nothing else. A net left behind with a port's name would
+# drive that port in the written netlist.
+proc remove_dead_drivers {net} {
+  set removed {}
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} break
+    odb::dbNet_destroy $net
+    set net "NULL"
+    if {$driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    if {$input ne "NULL"} {
+      set net [$input getNet]
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+  }
+  return $removed
+}

@@ -411,26 +411,8 @@ foreach iterm $late_pins {
   incr moved_count
 }
 set removed_count 0
-set nets [dict keys $emptied]
-while {[llength $nets]} {
-  set net [$block findNet [lindex $nets 0]]
-  set nets [lrange $nets 1 end]
-  if {$net eq "NULL"} continue
-  set driver ""
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  set input [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  incr removed_count
-  lappend nets [$input getName]
+foreach net_name [dict keys $emptied] {
+  incr removed_count [llength [remove_dead_drivers [$block findNet $net_name]]]
 }
 utl::info FLW 957 "$moved_count late clock pins moved to a nearer leaf, $removed_count idle buffers removed"
 

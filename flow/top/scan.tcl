@@ -99,33 +99,9 @@ proc takes_outside_data {inst mux} {
 # Stitch
 # =============================================================================
 
-# Removes a net that only its driver holds, and walks back through buffers
-# and ties that drive nothing else. A net left behind with a port's name would
-# drive that port in the written netlist.
-proc remove_dead_drivers {net} {
-  set removed {}
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} break
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads} break
-    odb::dbNet_destroy $net
-    set net "NULL"
-    if {$driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} break
-    set input [$driver findITerm A]
-    if {$input ne "NULL"} {
-      set net [$input getNet]
-    }
-    lappend removed [$driver getName]
-    odb::dbInst_destroy $driver
-  }
+# A scan output's tie cells go once the chain drives the port
+proc release_scan_tie {net} {
+  set removed [remove_dead_drivers $net]
   if {[llength $removed]} {
     utl::info FLW 827 "removed the scan output tie cells [join $removed {, }]"
   }
@@ -164,7 +140,7 @@ proc stitch_chains {} {
   dict for {chain order} $orders {
     set mux    [dict get $chains $chain]
     set order  [choose_chain_end $chain $order $mux]
-    set length [stitch_chain $chain $order remove_dead_drivers]
+    set length [stitch_chain $chain $order release_scan_tie]
     utl::info FLW 826 [format "chain %d on the %s tree: %d flops, %.0f um of Manhattan wire" \
       $chain [string map {u_clock_mux_ ""} $mux] [llength $order] $length]
   }
