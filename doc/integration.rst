@@ -126,30 +126,30 @@ drifts out of its window raises its flag and is brought back by realignment.
 
 Insertion delay is counted from the clock port to the register clock pins of
 both levels, the partitions' registers through the clock tree paths of their
-views. The figures at SS are listed below with the run that made them.
-Figures from a stage report are on extracted parasitics after detailed
-routing and before the ECO stage, and are not sign-off figures.
+views. The figures at SS are listed below with the run that made them. Figures
+from a stage report are on extracted parasitics after the ECO stage, and
+are not sign-off figures.
 
 ==========  ================================  ===============  =========  ====================================
 Clock       Sinks                             Insertion (ps)   Skew (ps)  Source
 ==========  ================================  ===============  =========  ====================================
-clk_core    top registers                     390.8 to 486.0   95.3       stage report, top-route-3
-clk_core    partition registers               483.2 to 511.2   28.0       stage report, top-route-3
-clk_core    SRAM clock pins                   463.0 to 513.8   50.9       stage report, top-route-3
-clk_core    both levels                       390.8 to 513.8   123.1      stage report, top-route-3
-clk_core    both levels                       latest 544       104.3      targets check, top-route-1
-rclkL       partition pin                     42.0 to 43.7     -          stage report, top-route-3
-rclkL       partition registers               252.0 to 309.3   55.7       stage report, top-route-3
-rclkL       partition registers               mean 284,        58.5       targets check, top-route-1
-                                              latest 313
-pclk        top registers                     291.3 to 342.6   51.3       stage report, top-route-3
-scan_clk    top registers, shift mode         408.9 to 849.6   440.7      stage report, top-route-3
+clk_core    top registers                     383.1 to 544.8   161.7      stage report, top-route-5
+clk_core    partition registers               406.5 to 434.5   28.0       stage report, top-route-5
+clk_core    SRAM clock pins                   437.0 to 469.1   32.1       stage report, top-route-5
+clk_core    both levels                       latest 556.9     165.1      targets check, top-route-5
+rclkL       partition pin                     42.3             -          stage report, top-route-5
+rclkL       partition registers               240.4 to 292.5   52.0       stage report, top-route-5
+rclkL       partition registers               latest 298.2     42.4       targets check, top-route-5
+pclk        top registers                     319.7 to 407.0   87.2       stage report, top-route-5
+scan_clk    top registers, shift mode         438.9 to 922.7   483.7      stage report, top-route-5
 ==========  ================================  ===============  =========  ====================================
 
 The specification's limits are 595 ps of insertion and 100 ps of skew over
 both levels for clk_core, and 350 ps and 80 ps for each rclk. The clk_core
-skew misses in both runs shown. The worst clock-pin slew read 48.6 ps at TT
-in the top's sign-off of run top-route-2 (commit a9b3929), within the
+skew misses in run top-route-5 because two registers (the sample_valid
+registers of u_hist0 and u_hist5) hang on a far leaf; without them the top
+registers span 409.7 to 476.7 ps at the tree stage. The worst clock-pin slew
+read 45.9 ps in the top's sign-off of run top-route-5, within the
 specification's 60 ps.
 
 Resets
@@ -229,17 +229,16 @@ M8 and M9 carry only power. The block's grid is fed from bumps on M9 at a
 pitch of about 50 um for each rail, each on a 16 um pad of its rail's M9
 strap, with each VSS bump halfway between two VDD bumps. The grid stage lays
 the M9 straps 2.0 um wide, a VDD and a VSS strap every 50 um, and the M8
-straps 2.0 um wide at 12.5 um, a quarter of the bump pitch. Run top-route-3
-was built before that change, with 1.6 um straps, M8 at 25 um and 54 bumps
-per rail. The top's M7 straps run over the partitions and join their M6
-straps, which are the partitions' supply pins.
+straps 2.0 um wide at 6.25 um, an eighth of the bump pitch. The top's M7
+straps run over the partitions and join their M6 straps, which are the
+partitions' supply pins.
 
 The drop is counted from the bumps. The specification allows 2.4% of each
 rail in the top's grid, with the partitions as loads and 3 mW for each SRAM,
 plus 0.6% inside a partition. A cell in a partition may therefore lose up to
-3.0% of the supply on each rail. The partition read 0.52% in its sign-off of
-run top-route-3 (commit 7061957). The top read 3.8% on VDD and 3.4% on VSS,
-both at the SRAMs, in its sign-off of run top-route-2, over the limit.
+3.0% of the supply on each rail. In the sign-off of run top-route-5 the
+partition read 0.53%, and the top 2.08% on VDD (14.6 mV) and 1.89% on VSS
+(13.2 mV), within the limits.
 
 Test mode and scan
 ==================
