@@ -230,3 +230,23 @@ From an empty build/ to the top's sign-off took about 6 h 35 of wall time
 here, including the grid-stage stop and restart (12 minutes). The hour
 that the 30 ps hold margin added to global routing is the largest
 avoidable part.
+
+After the run
+=============
+
+Commits after the run change the flow for the next rebuild, and none of
+this run's databases was built with them:
+
+- a0eaf97: late registers moved to a nearby leaf at the tree stage.
+- 777a392: the shared work of the two levels' flows in flow/common. The
+  partition's stages through global routing and the top's through placement
+  (3 threads) and the top's tree stage on this run's placement wrote
+  byte-identical databases before and after.
+- fc5a2a5: the slew repairs at global routing and in the ECO stage free
+  scan_mode as well as scan_enable. Not yet run.
+- 9db8e87: one proc removes drivers left without loads; the top's scan
+  stitch and tree stages wrote byte-identical databases before and after.
+
+Not run: ``make handoff`` on these databases, one ``make signoff`` as a
+single command, and a repeat of the top's sign-off with the pending rows
+that no longer covered a miss removed.
