@@ -67,30 +67,43 @@ test-early-top: top-synth top-early-views
 # Every level is built to GDS, signed off, then held to the own checks. A
 # failing step doesn't stop the next: the verdict at the end weighs them all
 # against signoff/pending. A level's run is repeated only when its inputs
-# change.
+# change. Under make -j the partition's sign-off runs beside the top's back
+# end, and the checks that need no extracted parasitics beside the top's
+# sign-off.
 OWN_CHECKS := floorplan-top xprop scan-lane scan-top flat-timing targets
+
+LANE_SIGNOFF_THREADS ?= $(THREADS)
+TOP_SIGNOFF_THREADS  ?= $(THREADS)
 
 SIGNOFF_INPUTS := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/pending) design.json \
   designs/egret_lane.json signoff/pending
 
 build/signoff/egret_lane/report.json: $(LANE_BUILD)/final.gds $(LANE_VIEWS) $(LANE_SDC) \
   signoff/egret_lane.toml signoff/egret_lane.limits.toml $(SIGNOFF_INPUTS)
-	signoff run signoff/egret_lane.toml --out build/signoff/egret_lane -j $(THREADS) || true
+	signoff run signoff/egret_lane.toml --out build/signoff/egret_lane -j $(LANE_SIGNOFF_THREADS) || true
 
 build/signoff/egret_cdr/report.json: $(TOP_BUILD)/final.gds $(TOP_SDC) build/signoff/egret_lane/report.json \
   signoff/egret_cdr.toml signoff/egret_cdr.limits.toml $(SIGNOFF_INPUTS)
-	signoff run signoff/egret_cdr.toml --out build/signoff/egret_cdr -j $(THREADS) || true
+	signoff run signoff/egret_cdr.toml --out build/signoff/egret_cdr -j $(TOP_SIGNOFF_THREADS) || true
 
 signoff-lane: build/signoff/egret_lane/report.json
 
 signoff-top: build/signoff/egret_cdr/report.json
 
-signoff: signoff-lane signoff-top
+# Each own check leaves its exit status for the verdict
+CHECK_STATUS := $(foreach check,$(OWN_CHECKS),$(CHECK_BUILD)/$(check).status)
+
+$(CHECK_BUILD)/floorplan-top.status $(CHECK_BUILD)/scan-top.status: $(TOP_BUILD)/final.odb $(LANE_BUILD)/final.odb
+$(CHECK_BUILD)/scan-lane.status: $(LANE_BUILD)/final.odb
+$(CHECK_BUILD)/xprop.status: $(TOP_BUILD)/final.odb
+$(CHECK_BUILD)/flat-timing.status $(CHECK_BUILD)/targets.status: build/signoff/egret_lane/report.json \
+  build/signoff/egret_cdr/report.json
+
+$(CHECK_STATUS): $(CHECK_BUILD)/%.status: $(wildcard scripts/check_* scripts/*.py scripts/checks.mk)
 	mkdir -p $(CHECK_BUILD)
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory check-$$check; \
-	  echo $$? > $(CHECK_BUILD)/$$check.status; \
-	done
+	$(MAKE) --no-print-directory check-$*; echo $$? > $@
+
+signoff: signoff-lane signoff-top $(CHECK_STATUS)
 	$(PYTHON) scripts/signoff_verdict.py --pending signoff/pending \
 	  --level egret_lane=build/signoff/egret_lane/report.json \
 	  --level egret_cdr=build/signoff/egret_cdr/report.json \
