@@ -11,8 +11,11 @@ import subprocess
 import sys
 from pathlib import Path
 
+from merge_spef import MergeError, merge, partition_instances
+
 REPOSITORY = Path(__file__).resolve().parent.parent
 SCRIPT     = REPOSITORY / "scripts/check_flat_timing.tcl"
+PARTITION  = "egret_lane"
 
 
 PHY_KINDS  = ("input", "output")
@@ -28,7 +31,7 @@ class CheckError(Exception):
 # One session
 # =============================================================================
 
-def run_session(arguments, mode, corner, folder):
+def run_session(arguments, lanes, spef, mode, corner, folder):
     log = folder / f"{mode}_{corner}.log"
     untested = folder / f"{mode}_{corner}.untested"
     environment = dict(os.environ,
@@ -36,8 +39,8 @@ def run_session(arguments, mode, corner, folder):
                        FLAT_CORNER=corner,
                        FLAT_LANE_NETLIST=str(arguments.lane_netlist),
                        FLAT_TOP_NETLIST=str(arguments.top_netlist),
-                       FLAT_LANE_SPEF=arguments.lane_spef.format(corner=corner),
-                       FLAT_TOP_SPEF=arguments.top_spef.format(corner=corner),
+                       FLAT_SPEF=str(spef),
+                       FLAT_LANES=" ".join(lanes),
                        FLAT_IDEAL_CLOCKS="1" if arguments.ideal_clocks else "0",
                        FLAT_CONSTRAINTS=str(arguments.constraints),
                        FLAT_PHY_BUDGET="" if arguments.phy_budget is None else str(arguments.phy_budget),
@@ -86,6 +89,21 @@ def run_session(arguments, mode, corner, folder):
         reason, name = line.split(" ", 1)
         session["untested_names"][name] = reason
     return session
+
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+def merge_spef(arguments, lanes, corner, folder):
+    merged = folder / f"merged_{corner}.spef"
+    print(f"Merging the parasitics at {corner}", flush=True)
+    try:
+        print(merge(arguments.lane_spef.format(corner=corner), arguments.top_spef.format(corner=corner), lanes,
+                    merged, PARTITION, "egret_cdr"), flush=True)
+    except MergeError as error:
+        raise CheckError(f"merging the parasitics at {corner}: {error}")
+    return merged
 
 
 # =============================================================================
@@ -177,11 +195,19 @@ def main():
     folder.mkdir(parents=True)
     (folder / PHY_STATUS).write_text("1\n")
 
+    # One SPEF per corner, the partition's nets copied into each instance and
+    # joined to the top's at its pins
+    try:
+        lanes = partition_instances(arguments.top_netlist, PARTITION)
+    except MergeError as error:
+        raise CheckError(str(error))
+    spefs = {corner: merge_spef(arguments, lanes, corner, folder) for corner in arguments.corners}
+
     sessions = {}
     for corner in arguments.corners:
         for mode in arguments.modes:
             print(f"Timing {mode} at {corner}", flush=True)
-            sessions[(mode, corner)] = run_session(arguments, mode, corner, folder)
+            sessions[(mode, corner)] = run_session(arguments, lanes, spefs[corner], mode, corner, folder)
 
     failures = []
 
@@ -224,6 +250,9 @@ def main():
                             f"not {counts['lanes']} times {counts['partition_sdc_exceptions']}")
         if counts["unannotated"]:
             failures.append(f"{mode} {corner}: {counts['unannotated']} drivers carry no parasitics")
+        if counts["partially_annotated"]:
+            failures.append(f"{mode} {corner}: {counts['partially_annotated']} drivers carry parasitics "
+                            f"that miss some of their loads")
         if counts["sdc_warnings"] or counts["partition_warnings"]:
             failures.append(f"{mode} {corner}: the constraints gave "
                             f"{counts['sdc_warnings'] + counts['partition_warnings']} warnings")

@@ -9,14 +9,13 @@ set mode          $::env(FLAT_MODE)
 set corner        $::env(FLAT_CORNER)
 set lane_netlist  $::env(FLAT_LANE_NETLIST)
 set top_netlist   $::env(FLAT_TOP_NETLIST)
-set lane_spef     $::env(FLAT_LANE_SPEF)
-set top_spef      $::env(FLAT_TOP_SPEF)
+set spef          $::env(FLAT_SPEF)
 set constraints   $::env(FLAT_CONSTRAINTS)
 set sdc           $constraints/egret_cdr_$mode.sdc
 set partition_sdc $constraints/egret_lane_$mode.sdc
 set ideal         [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)}]
 
-foreach file [list $lane_netlist $top_netlist $lane_spef $top_spef $sdc $partition_sdc] {
+foreach file [list $lane_netlist $top_netlist $spef $sdc $partition_sdc] {
   if {![file exists $file]} {
     error "no file $file"
   }
@@ -47,15 +46,14 @@ foreach cell [get_cells *] {
 if {![llength $lanes]} {
   error "$top_netlist places no egret_lane"
 }
-
-foreach lane $lanes {
-  read_spef -path $lane $lane_spef
+if {[lsort $lanes] ne [lsort $::env(FLAT_LANES)]} {
+  error "the parasitics were merged for $::env(FLAT_LANES), but $top_netlist places $lanes"
 }
-read_spef $top_spef
 
-# A net that crosses into a partition carries two parasitic networks, the top's
-# and the partition's, and the timer joins neither to the other. Such drivers
-# count as partially annotated: the wire inside the partition is left out.
+# The merged parasitics hold each net that crosses into a partition as one
+# network, under the top's net, which the timer looks a driver's parasitics up
+# by. A partially annotated driver means a part of such a net is missing.
+read_spef $spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -64,21 +62,21 @@ if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unanno
   error "report_parasitic_annotation gave no count of unannotated drivers"
 }
 
-# A driver whose net has no load, such as an unread input, needs no parasitics
+# A driver whose net has no load, such as an unread input, needs no parasitics.
+# The loads are counted on the timing graph, since a pin's own net holds no
+# loads across a partition boundary.
 proc load_count {name} {
-  if {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } elseif {[get_pins -quiet $name] ne ""} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  } else {
-    error "no pin or port $name, which report_parasitic_annotation names"
+  set count 0
+  foreach vertex [[sta::get_port_pin_error driver $name] vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
   }
-  if {$net eq ""} {
-    return 0
-  }
-  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-  set ports [get_ports -quiet -of_objects $net -filter "direction==output"]
-  return [expr {[llength $loads] + [llength $ports]}]
+  return $count
 }
 
 set names [split [string trim $listed] "\n"]
@@ -97,6 +95,10 @@ puts "FLAT lanes [llength $lanes]"
 puts "FLAT unannotated $loaded_unannotated"
 puts "FLAT unloaded_unannotated [expr {$unannotated - $loaded_unannotated}]"
 puts "FLAT partially_annotated $partial"
+if {$partial} {
+  regexp {Found \d+ partially unannotated drivers.*} $annotation listing
+  puts [join [lrange [split $listing "\n"] 0 20] "\n"]
+}
 
 # =============================================================================
 # Constraints

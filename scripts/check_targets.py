@@ -11,6 +11,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from merge_spef import MergeError, merge, partition_instances
+
 REPOSITORY = Path(__file__).resolve().parent.parent
 
 # =============================================================================
@@ -124,7 +126,7 @@ def layout_figures(table, level, database, folder, timeout, estimate=None, libra
               f"{100 * low:.0f}-{100 * high:.0f}%", low <= utilization <= high)
 
 
-def timing_figures(table, arguments, corner, netlists, top, spefs, folder, reasons):
+def timing_figures(table, arguments, corner, netlists, top, spef, folder, reasons):
     environment = dict(os.environ,
                        TARGET_CORNER=corner,
                        TARGET_TREE_FANOUT=str(TREE_FANOUT),
@@ -132,7 +134,7 @@ def timing_figures(table, arguments, corner, netlists, top, spefs, folder, reaso
                        TARGET_READ_BOUND=str(POINTER_BOUND_PS["read"]),
                        TARGET_NETLISTS=" ".join(str(netlist) for netlist in netlists),
                        TARGET_TOP=top,
-                       TARGET_SPEFS=" ".join(f"{level} {spef}" for level, spef in spefs.items()))
+                       TARGET_SPEF=str(spef))
     lines = run(["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                  str(REPOSITORY / "scripts/check_targets_timing.tcl")],
                 folder / f"timing_{corner}.log", arguments.timeout, environment)
@@ -255,11 +257,30 @@ def main():
     if arguments.partition_only:
         reasons["level"] = "partition alone, without the top's part of the tree"
 
+    # With the top, the partition's parasitics are merged into the top's, once
+    # for each pair of files
     top = "egret_lane" if arguments.partition_only else "egret_cdr"
+    merged = {}
+    if arguments.partition_only:
+        merged = dict(spefs["lane"])
+    else:
+        files = {}
+        try:
+            lanes = partition_instances(netlists["top"], "egret_lane")
+            for corner in arguments.corners:
+                pair = (spefs["lane"][corner], spefs["top"][corner])
+                if pair not in files:
+                    files[pair] = folder / f"merged_{corner}.spef"
+                    print(f"Merging the parasitics at {corner}", flush=True)
+                    print(merge(*pair, lanes, files[pair], "egret_lane", "egret_cdr"), flush=True)
+                merged[corner] = files[pair]
+        except MergeError as error:
+            raise CheckError(f"merging the parasitics: {error}")
+
     for corner in arguments.corners:
         print(f"Timing figures at {corner}", flush=True)
         timing_figures(table, arguments, corner, [netlists[level] for level in levels], top,
-                       {level: spefs[level][corner] for level in levels}, folder, reasons)
+                       merged[corner], folder, reasons)
 
     print()
     table.show()

@@ -8,12 +8,12 @@ set platform   $::env(FLOW_HOME)/platforms/asap7
 set corner     $::env(TARGET_CORNER)
 set netlists   $::env(TARGET_NETLISTS)
 set top        $::env(TARGET_TOP)
-set spefs      $::env(TARGET_SPEFS)
+set spef       $::env(TARGET_SPEF)
 
 if {$corner ni {SS FF}} {
   error "corner $corner is neither SS nor FF"
 }
-foreach file [concat $netlists [dict values $spefs]] {
+foreach file [concat $netlists [list $spef]] {
   if {![file exists $file]} {
     error "no file $file"
   }
@@ -32,7 +32,7 @@ foreach netlist $netlists {
 }
 link_design $top
 
-# Each SPEF goes to its instances, "" for the top itself
+# The partition copies, "" for the partition alone
 set lanes {}
 if {$top eq "egret_lane"} {
   set lanes [list ""]
@@ -43,14 +43,17 @@ if {$top eq "egret_lane"} {
     }
   }
 }
-dict for {level spef} $spefs {
-  if {$level eq "lane" && $top ne "egret_lane"} {
-    foreach lane $lanes {
-      read_spef -path [string trimright $lane /] $spef
-    }
-  } else {
-    read_spef $spef
-  }
+# With the top, the SPEF is the merged one, which holds each net that crosses
+# into a partition as one network
+read_spef $spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "report_parasitic_annotation gave no count of partially annotated drivers"
+}
+if {$partial} {
+  error "$partial drivers carry parasitics that miss some of their loads"
 }
 
 # The level's own functional constraints give the clocks, the case analysis
