@@ -158,9 +158,39 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   # rerun gives the same layout
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_thread_count 12
-  detailed_route \
-    -output_drc $build/reports/11_eco.drc.rpt \
-    -verbose 1
+
+  # A pin that the repair did not touch can lose its access point to a new
+  # neighbour, and the router then stops with DRT-1231 (run top-route-6, on a
+  # scan enable pin of the read port). That pin's net loses its wire as well,
+  # and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $build/reports/11_eco.drc.rpt \
+        -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error $message
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $inst_name for the pin that DRT-1231 names"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "the pin $pin_name that DRT-1231 names has no routed net"
+    }
+    odb::dbWire_destroy [$net getWire]
+    utl::warn FLW 866 "$pin_name had no access point: wire of [$net getName] removed, routing again"
+  }
 
   set violations [drt::detailed_route_num_drvs]
   utl::info FLW 862 "$violations routing violations after the repair"
