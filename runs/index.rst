@@ -251,3 +251,33 @@ did not reach or measure that figure.
      - 0
      - 0
      - 6,085 (top cells)
+   * - `flat-timing-spef <flat-timing-spef.rst>`_
+     - c1760b3
+     - both (top-route-5 levels)
+     - flat timing with merged parasitics, PASS
+     - +22.1
+     - 0
+     - +8.7 (FF)
+     - -
+     - -
+     - -
+   * - `top-route-6 <top-route-6.rst>`_
+     - 4df8ba5
+     - egret_lane
+     - sign-off in one make signoff from an empty build/, SIGNOFF PASS (database identical to top-route-5)
+     - +21.5
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 5,893
+   * - `top-route-6 <top-route-6.rst>`_
+     - 4df8ba5, 9f50bac
+     - egret_cdr
+     - detailed routing (extracted, ECO stage's first reading); ECO started again after DRT-1231
+     - -9.5
+     - -
+     - -2.0 (FF)
+     - 0
+     - 0 (router)
+     - -
