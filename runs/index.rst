@@ -274,10 +274,10 @@ did not reach or measure that figure.
    * - `top-route-6 <top-route-6.rst>`_
      - 4df8ba5, 9f50bac
      - egret_cdr
-     - detailed routing (extracted, ECO stage's first reading); ECO started again after DRT-1231
-     - -9.5
+     - ECO round 1 routed (extracted); round 2 stopped on RSZ-0074, no final database
+     - -0.1
      - -
-     - -2.0 (FF)
+     - +6.5 (FF)
      - 0
      - 0 (router)
      - -

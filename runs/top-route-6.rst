@@ -59,11 +59,25 @@ the cause was looked for in the band's tree on the tree stage's database:
   hold buffer on the scan input no room under the slew limit.
 
 The builder's tree for the bar group, a strip about 400 um long and 60 um
-high, thus has a level that fans out along the whole strip. Thousands of
-band endpoints sit within 30 ps of hold because of it, which is what the
-hold pass walks. Splitting the bar group along x into sections with their
-own roots on a balanced trunk is the fix that this points to; it was not
-made in this run.
+high, thus has a level that fans out along the whole strip. Splitting the
+bar's registers along x into four groups with their own roots was tried on
+this run's placed database (tree stage in a scratch folder, not committed).
+It did not help::
+
+    endpoints below 30 ps of hold at FF after the tree   one bar tree 5,683   four bar sections 5,616
+    worst hold at FF after the tree                        11.9 ps              8.6 ps
+    clk_core groups at SS after balance                    443.2 to 448.2 ps    433.9 to 458.1 ps
+
+Counted by endpoint, the hold pass's population is the scan chains: of the
+5,683 endpoints below 30 ps at FF, 3,965 are scan inputs (2,732 of them on
+the read port's registers, 1,233 in u_align, u_apb and u_hist0 to u_hist7),
+against 707 data inputs of the read port, 589 SRAM write data and mask pins
+and 422 others. A scan hop from one flop's QN to the next one's
+SI has little delay, and its wire changes little from global to detailed
+routing, so it does not need the 30 ps kept for the functional paths. The
+next change is therefore two hold repairs: the functional paths with
+scan_enable held at 0 and the 30 ps margin, then the scan hops with
+scan_enable free and a small margin.
 
 Top: detailed routing and ECO
 =============================
@@ -81,10 +95,24 @@ not touched::
 
 The ECO stage now removes the wire of the net of such a pin and routes
 again, up to four times (commit 9f50bac), and was started again from the
-routed database.
+routed database. Its first round then routed clean::
+
+    [WARNING FLW-0866] u_read_port/mc_read_data\[86\]$_DFF_P_/SE had no access point: wire of net30533 removed, routing again
+    [INFO FLW-0862] 0 routing violations after the repair
+    Before round 2, slow: setup -0.1 hold 30.0 ps, fast: setup 274.0 hold 6.5 ps, 0 pins over the slew limit, clk_core groups 19.7 ps apart
+
+The second round, for the 0.1 ps of setup on u_hist_ram0's read address,
+stopped in the setup repair on a net whose global route no longer reached
+its pins::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place15472/Y' and net 'net15471' at grid (149625, 219165): found route to 1 pins, expected 4
+
+The stage saves its database only at its end, so the first round's repair
+was lost with it. The cause was not traced in this session.
 
 Not run
 =======
 
-The top's ECO, final stage, GDS, sign-off and the own checks on its final
-database had not ended when this record was written.
+The top's ECO did not finish, so its final stage, GDS, sign-off and the own
+checks on its final database did not run. The partition's scan shift check
+ran again on its final database.
