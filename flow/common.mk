@@ -48,12 +48,18 @@ define flow_stage
 	mkdir -p $($(1)_BUILD)/logs $($(1)_BUILD)/reports
 	cd $($(1)_REPOSITORY) && $($(1)_ENVIRONMENT)$(if $(4), $(4)=$(3)) \
 	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(3).log $($(1)_FLOW)/$(2).tcl
-	cd $($(1)_REPOSITORY) && $($(1)_ENVIRONMENT) $(1)_STAGE=$(3) $(1)_MODE=func \
-	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(3).func.log $($(1)_FLOW)/report.tcl \
-	  || { rm -f $($(1)_BUILD)/$(3).odb; exit 1; }
-	cd $($(1)_REPOSITORY) && $($(1)_ENVIRONMENT) $(1)_STAGE=$(3) $(1)_MODE=shift \
-	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(3).shift.log $($(1)_FLOW)/report.tcl \
-	  || { rm -f $($(1)_BUILD)/$(3).odb; exit 1; }
+	$(call flow_stage_reports,$(1),$(3))
+endef
+
+# The timing and coverage reports and checks of both modes after a stage:
+# level and stage. A stage whose checks fail loses its database.
+define flow_stage_reports
+	cd $($(1)_REPOSITORY) && $($(1)_ENVIRONMENT) $(1)_STAGE=$(2) $(1)_MODE=func \
+	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(2).func.log $($(1)_FLOW)/report.tcl \
+	  || { rm -f $($(1)_BUILD)/$(2).odb; exit 1; }
+	cd $($(1)_REPOSITORY) && $($(1)_ENVIRONMENT) $(1)_STAGE=$(2) $(1)_MODE=shift \
+	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(2).shift.log $($(1)_FLOW)/report.tcl \
+	  || { rm -f $($(1)_BUILD)/$(2).odb; exit 1; }
 endef
 
 # The make target of a stage: detail-route for 10_detail_route, final for final

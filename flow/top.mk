@@ -111,11 +111,43 @@ $(TOP_BUILD)/4_scan_swap.odb $(TOP_BUILD)/6_scan_stitch.odb: $(FLOW_SCAN_TCL)
 
 TOP_BACK := $(TOP_COMMON) $(TOP_FLOW)/corners.tcl $(FLOW_CORNERS_TCL)
 
-# The ECO stage repairs timing on the extracted routed wires. With nothing to
-# repair the routed database passes unchanged. The DEF and the netlist are
-# written with the final database.
 $(eval $(call flow_stages,TOP,top,7_place.odb,$(TOP_BACK),8_cts:cts 9_global_route:global_route \
-  10_detail_route:detail_route 11_eco:eco final:final,TOP_STAGE))
+  10_detail_route:detail_route,TOP_STAGE))
+
+# The ECO stage repairs timing on the extracted routed wires, one round to a
+# session, each reading the database of the round before, up to three
+# rounds. A round with nothing to repair ends the stage and writes nothing. A
+# round that stops with an error leaves the last round that ended, and the
+# stage's report then judges that database; an error in the first round
+# stops the stage.
+TOP_ECO_ROUNDS := 3
+
+top-eco: $(TOP_BUILD)/11_eco.odb
+
+$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_detail_route.odb $(TOP_FLOW)/eco.tcl $(TOP_BACK)
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -f $(TOP_BUILD)/11_eco_round*.odb $(TOP_BUILD)/11_eco_round*.state $(TOP_BUILD)/11_eco.state
+	input=10_detail_route; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  if ! (cd $(TOP_REPOSITORY) && $(TOP_ENVIRONMENT) TOP_STAGE=11_eco TOP_ECO_ROUND=$$round \
+	        $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/11_eco_round$$round.log $(TOP_FLOW)/eco.tcl); then \
+	    [ $$round -gt 1 ] || exit 1; \
+	    echo "ECO round $$round stopped with an error: $$input stands" | tee $(TOP_BUILD)/11_eco.state; \
+	    break; \
+	  fi; \
+	  if [ "$$(cat $(TOP_BUILD)/11_eco_round$$round.state)" = clean ]; then \
+	    echo "ECO round $$round found nothing to repair: $$input stands" | tee $(TOP_BUILD)/11_eco.state; \
+	    break; \
+	  fi; \
+	  input=11_eco_round$$round; \
+	  echo "ECO round $$round repaired: $$input" | tee $(TOP_BUILD)/11_eco.state; \
+	done; \
+	cp $(TOP_BUILD)/$$input.odb $(TOP_BUILD)/11_eco.odb.partial
+	mv $(TOP_BUILD)/11_eco.odb.partial $(TOP_BUILD)/11_eco.odb
+	$(call flow_stage_reports,TOP,11_eco)
+
+# The DEF and the netlist are written with the final database
+$(eval $(call flow_stages,TOP,top,11_eco.odb,$(TOP_BACK),final:final,TOP_STAGE))
 
 $(TOP_BUILD)/8_cts.odb: $(FLOW_CTS_TCL)
 $(TOP_BUILD)/8_cts.odb $(TOP_BUILD)/11_eco.odb: $(TOP_FLOW)/clock_balance.tcl

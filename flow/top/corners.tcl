@@ -79,3 +79,45 @@ proc partition_insertion {pin_name} {
   }
   return $result
 }
+
+# =============================================================================
+# Hold repair, functional paths and scan hops apart
+# =============================================================================
+
+# The scan input of every scan flop. Its hold check has no condition in the
+# kit's Liberty, so holding scan_enable at 0 leaves it timed.
+proc scan_input_pins {} {
+  get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SI"
+}
+
+# Worst hold slack over both scenes, in ps: {functional scan}. Functional is
+# every endpoint but the scan inputs.
+proc hold_slack_split {} {
+  set scan_inputs [scan_input_pins]
+  set_false_path -hold -to $scan_inputs
+  set functional [expr {min([scene_slack slow min], [scene_slack fast min])}]
+  unset_path_exceptions -hold -to $scan_inputs
+  set scan 1e30
+  foreach path_end [find_timing_paths -path_delay min -to $scan_inputs -group_path_count 1 -endpoint_path_count 1] {
+    set scan [expr {min($scan, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return [list $functional $scan]
+}
+
+# Hold repair in two passes. A scan hop is a flop-to-flop path on a short
+# local wire, whose delay moves little from global route to extraction, while
+# the functional margin covers wires such as the SRAM write masks, which read
+# up to 30 ps better on their global routes than once extracted (runs
+# top-route-2 and top-route-4). Run top-route-6's hold repair after global
+# routing walked 5,444 endpoints below its single 30 ps margin, 3,965 of them
+# scan inputs, at about 0.8 s each. The functional pass sets the scan inputs
+# aside with a hold false path, which it takes off again afterwards.
+proc repair_hold_split {functional_margin scan_margin} {
+  set scan_inputs [scan_input_pins]
+  set_false_path -hold -to $scan_inputs
+  puts "Functional hold repair, margin $functional_margin ps, [llength $scan_inputs] scan inputs set aside"
+  repair_timing -hold -hold_margin $functional_margin -verbose
+  unset_path_exceptions -hold -to $scan_inputs
+  puts "Scan hop hold repair, margin $scan_margin ps"
+  repair_timing -hold -hold_margin $scan_margin -verbose
+}

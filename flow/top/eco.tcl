@@ -7,8 +7,14 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Each repair round runs in a session of its own and reads the database of
+# the round before. A second round in one session stopped in run top-route-6
+# with RSZ-0074 (a net's global route reached 1 of its 4 pins) and lost the
+# first round's routed result with it; the make rule now keeps the last round
+# that ended.
+set round $::env(TOP_ECO_ROUND)
 load_fast_corner
-open_stage 10_detail_route
+open_stage [expr {$round == 1 ? "10_detail_route" : "11_eco_round[expr {$round - 1}]"}]
 
 set block [ord::get_db_block]
 
@@ -95,8 +101,9 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   if {$setup_miss} {
     repair_timing -setup -setup_margin 25 -skip_last_gasp -verbose
   }
+  # Scan hops take 10 ps (repair_hold_split)
   if {$hold_miss} {
-    repair_timing -hold -hold_margin 30 -verbose
+    repair_hold_split 30 10
   }
   set_case_analysis 0 [get_ports scan_enable]
   puts [format "After repair on global routes, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
@@ -146,7 +153,7 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   utl::info FLW 861 "$changed_cells cells changed on [dict size $changed_nets] nets, $removed more wires removed"
 
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/11_eco.congestion.rpt
+    -congestion_report_file $build/reports/11_eco_round$round.congestion.rpt
 
   # The router keeps every wire in place and lays only the missing ones, but
   # each run still passes over the whole die
@@ -167,7 +174,7 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route \
-        -output_drc $build/reports/11_eco.drc.rpt \
+        -output_drc $build/reports/11_eco_round$round.drc.rpt \
         -verbose 1
     } message]
     set text [utl::teeStringEnd]
@@ -195,58 +202,51 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   set violations [drt::detailed_route_num_drvs]
   utl::info FLW 862 "$violations routing violations after the repair"
   if {$violations} {
-    utl::warn FLW 863 "the repair left $violations routing violations, listed in $build/reports/11_eco.drc.rpt"
+    utl::warn FLW 863 "the repair left $violations routing violations, listed in $build/reports/11_eco_round$round.drc.rpt"
   }
 }
 
 # =============================================================================
-# Repair rounds
+# Repair round
 # =============================================================================
 
 # The port delays count from the clock arrivals on the extracted wires, so the
-# constraints follow the first extraction. A second round runs when the first
-# one's routed wires still miss, and its result is judged by the stage report.
-set repaired 0
+# constraints follow the extraction. The round's result is judged by the next
+# round, or by the stage report after the last one.
 set balance_tolerance 15.0
-for {set round 1} {$round <= 2} {incr round} {
-  puts "Parasitics [extract_routed_wires], clocks propagated"
-  if {$round == 1} {
-    set ::clock_tree_built 1
-    read_constraints func
-  }
+puts "Parasitics [extract_routed_wires], clocks propagated"
+set ::clock_tree_built 1
+read_constraints func
 
-  # scan_enable is left free, as in the earlier repairs, so that each scan
-  # input's path from the previous flop is timed for hold
-  unset_case_analysis [get_ports scan_enable]
-  lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
-  set_case_analysis 0 [get_ports scan_enable]
-  unset_case_analysis [get_ports {scan_mode scan_enable}]
-  set slew_count [sta::max_slew_violation_count]
-  set_case_analysis 0 [get_ports {scan_mode scan_enable}]
-  set spread [balance_spread extracted]
-  puts [format "Before round %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps, %d pins over the slew limit, clk_core groups %.1f ps apart" \
-    $round $slow_setup $slow_hold $fast_setup $fast_hold $slew_count $spread]
+# scan_enable is left free, as in the earlier repairs, so that each scan
+# input's path from the previous flop is timed for hold
+unset_case_analysis [get_ports scan_enable]
+lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
+set_case_analysis 0 [get_ports scan_enable]
+unset_case_analysis [get_ports {scan_mode scan_enable}]
+set slew_count [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports {scan_mode scan_enable}]
+set spread [balance_spread extracted]
+puts [format "Before round %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps, %d pins over the slew limit, clk_core groups %.1f ps apart" \
+  $round $slow_setup $slow_hold $fast_setup $fast_hold $slew_count $spread]
 
-  set skew_miss  [expr {$spread > 2 * $balance_tolerance}]
-  set setup_miss [expr {min($slow_setup, $fast_setup) < 0}]
-  set hold_miss  [expr {min($slow_hold, $fast_hold) < 0}]
-  set slew_miss  [expr {$slew_count > 0}]
-  if {!$skew_miss && !$setup_miss && !$hold_miss && !$slew_miss} break
+set skew_miss  [expr {$spread > 2 * $balance_tolerance}]
+set setup_miss [expr {min($slow_setup, $fast_setup) < 0}]
+set hold_miss  [expr {min($slow_hold, $fast_hold) < 0}]
+set slew_miss  [expr {$slew_count > 0}]
 
-  repair_round $round $skew_miss $setup_miss $hold_miss $slew_miss
-  set repaired 1
-}
-
-# =============================================================================
-# Fill
-# =============================================================================
-
-# Without a repair the routed database goes on as it came, with its fillers.
-# Otherwise the same plain fillers as after detailed routing fill the gaps.
-if {$repaired} {
-  place_fillers $::env(TOP_VT)
+# With nothing to repair, the database of the round before stands as it came,
+# with its fillers. Otherwise the same plain fillers as after detailed routing
+# fill the gaps and the round's database is written.
+set state [open $build/11_eco_round$round.state.partial w]
+if {!$skew_miss && !$setup_miss && !$hold_miss && !$slew_miss} {
+  utl::info FLW 860 "round $round: no setup, hold, slew or balance miss at either corner: nothing to repair"
+  puts $state clean
 } else {
-  utl::info FLW 860 "no setup, hold or slew miss at either corner: nothing to repair"
+  repair_round $round $skew_miss $setup_miss $hold_miss $slew_miss
+  place_fillers $::env(TOP_VT)
+  save_stage 11_eco_round$round
+  puts $state repaired
 }
-
-save_stage 11_eco
+close $state
+file rename -force $build/11_eco_round$round.state.partial $build/11_eco_round$round.state

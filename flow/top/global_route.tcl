@@ -81,11 +81,19 @@ puts "After slew repair, [sta::max_slew_violation_count] pins over the slew limi
 # their hold repair. After each pass the cells are legalized and the nets
 # routed again, which can move a path by a few ps, so the slack is checked
 # again and another pass is run if it has fallen below the margins.
-proc repair_pass {} {
-  # Run top-route-4 read hold +10.0 ps at FF here after a 10 ps margin, and
-  # -12.6 ps on the extracted wires after detailed routing, which took the ECO
-  # stage two rounds. The hold margin covers that difference.
-  repair_corners_below 10 10 25 30
+# Run top-route-4 read hold +10.0 ps at FF here after a 10 ps margin, and
+# -12.6 ps on the extracted wires after detailed routing, which took the ECO
+# stage two rounds. The functional hold margin covers that difference; scan
+# hops, whose short wires change little, take 15 ps (repair_hold_split).
+proc repair_pass {setup_miss hold_miss} {
+  unset_case_analysis [get_ports scan_enable]
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
+  }
+  if {$hold_miss} {
+    repair_hold_split 30 15
+  }
+  set_case_analysis 0 [get_ports scan_enable]
 
   global_route -start_incremental -allow_congestion
   detailed_placement
@@ -96,9 +104,15 @@ proc repair_pass {} {
 
 for {set pass 1} {$pass <= 2} {incr pass} {
   set slack [corner_slack]
-  puts [format "Before repair pass %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" $pass {*}$slack]
-  if {min([lindex $slack 0], [lindex $slack 2]) >= 5 && min([lindex $slack 1], [lindex $slack 3]) >= 25} break
-  repair_pass
+  unset_case_analysis [get_ports scan_enable]
+  lassign [hold_slack_split] functional_hold scan_hold
+  set_case_analysis 0 [get_ports scan_enable]
+  puts [format "Before repair pass %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps, hold with scan_enable free: functional %.1f scan hops %.1f ps" \
+    $pass {*}$slack $functional_hold $scan_hold]
+  set setup_miss [expr {min([lindex $slack 0], [lindex $slack 2]) < 5}]
+  set hold_miss  [expr {$functional_hold < 25 || $scan_hold < 10}]
+  if {!$setup_miss && !$hold_miss} break
+  repair_pass $setup_miss $hold_miss
 }
 report_repaired_slack
 
