@@ -18,9 +18,11 @@ into build/handoff/egret_cdr and build/handoff/egret_lane: the GDS (the
 top's with the partition's layout merged in), a LEF abstract (the top's with
 its L outline, and the L again on OVERLAP), Liberty timing models at SS, TT
 and FF, each written in a session of its own from the functional SDC
-without its port driver, derates and uncertainty, the final netlist, one
-SPEF, and the SDC of each mode. The kit's extraction rules hold one model,
-so the one SPEF serves every corner. The SDCs source the sign-off command's
+without its port driver, derates and uncertainty, the final netlist, a
+SPEF for each corner, and the SDC of each mode. The SPEFs are those that
+sign-off extracted from the same database (the kit's extraction rules hold
+one model, so the three files are equal), and each timing model is written
+on its corner's SPEF. The SDCs source the sign-off command's
 helper /opt/signoff/sdc.tcl for the mean clock arrival. The partition's views
 are for use inside the top only. None of these views is committed, and
 ``make signoff`` followed by ``make handoff`` builds them all from the

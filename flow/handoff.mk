@@ -14,10 +14,15 @@ HANDOFF_LANE_SOURCE ?= $(LANE_BUILD)
 HANDOFF_TOP_SOURCE  ?= $(TOP_BUILD)
 HANDOFF_LANE_VIEWS  ?= $(TOP_LANE_VIEWS)
 
+# The parasitics are those that sign-off extracted from the same database,
+# one SPEF per corner, so that the hand-off's timing is the signed-off one
+HANDOFF_SIGNOFF ?= $(HANDOFF_REPOSITORY)/build/signoff
+
 HANDOFF_SCRIPT    := $(HANDOFF_REPOSITORY)/flow/handoff.tcl
 HANDOFF_TCL       := $(HANDOFF_SCRIPT) $(HANDOFF_REPOSITORY)/flow/common/views.tcl \
   $(HANDOFF_REPOSITORY)/flow/common/kit.tcl
 HANDOFF_CORNERS   := slow typical fast
+handoff_kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 HANDOFF_LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/egret_lane_$(corner).lib)
 HANDOFF_OPENROAD  := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
@@ -38,8 +43,8 @@ endef
 # Level, its build folder, its threshold flavours and the further inputs of its
 # timing views
 define handoff_rules
-HANDOFF_$(1) := $(addprefix $(HANDOFF_BUILD)/$(1)/$(1),.gds .v .lef .spef _func.sdc _shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+HANDOFF_$(1) := $(addprefix $(HANDOFF_BUILD)/$(1)/$(1),.gds .v .lef _func.sdc _shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
 $(HANDOFF_BUILD)/$(1)/$(1).gds: $(2)/final.gds
 	mkdir -p $$(@D)
@@ -58,11 +63,14 @@ $(HANDOFF_BUILD)/$(1)/$(1)_func.sdc $(HANDOFF_BUILD)/$(1)/$(1)_shift.sdc: $(HAND
 $(HANDOFF_BUILD)/$(1)/$(1).lef: $(2)/final.odb $(HANDOFF_TCL)
 	$(call handoff_session,$(1),$(2),$(3),abstract,)
 
-$(HANDOFF_BUILD)/$(1)/$(1).spef: $(2)/final.odb $(HANDOFF_TCL)
-	$(call handoff_session,$(1),$(2),$(3),parasitics,)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(1)/$(1)_$(corner).spef): \
+  $(HANDOFF_BUILD)/$(1)/$(1)_%.spef: $(HANDOFF_SIGNOFF)/$(1)/report.json
+	mkdir -p $$(@D)
+	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$(call handoff_kit_corner,$$*).spef $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(1)/$(1)_$(corner).lib) &: $(2)/final.odb \
-  $(HANDOFF_BUILD)/$(1)/$(1).spef $(HANDOFF_REPOSITORY)/sdc/$(1)_func.sdc $(HANDOFF_TCL) $(4)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(1)/$(1)_$(corner).spef) \
+  $(HANDOFF_REPOSITORY)/sdc/$(1)_func.sdc $(HANDOFF_TCL) $(4)
 	$(call handoff_session,$(1),$(2),$(3),liberty,slow)
 	$(call handoff_session,$(1),$(2),$(3),liberty,typical)
 	$(call handoff_session,$(1),$(2),$(3),liberty,fast)

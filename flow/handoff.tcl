@@ -1,6 +1,6 @@
 # =============================================================================
 # handoff.tcl
-# Hand-off abstract, timing view or parasitics of one level
+# Hand-off abstract or timing view of one level
 # =============================================================================
 
 set repository [file normalize [file join [file dirname [info script]] ..]]
@@ -33,21 +33,6 @@ if {$step eq "liberty"} {
 }
 
 read_db $::env(HANDOFF_SOURCE)/final.odb
-
-# =============================================================================
-# Parasitics
-# =============================================================================
-
-# The platform's rules hold a single extraction model, so one SPEF serves
-# every corner, as in the stages' own timing
-if {$step eq "parasitics"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $output/$level.spef.partial
-  if {![file exists $output/$level.spef.partial]} {
-    utl::error FLW 704 "$level: no parasitics extracted from $::env(HANDOFF_SOURCE)/final.odb"
-  }
-  file rename -force $output/$level.spef.partial $output/$level.spef
-}
 
 # =============================================================================
 # Abstract
@@ -121,7 +106,8 @@ if {$step eq "abstract"} {
 # =============================================================================
 
 if {$step eq "liberty"} {
-  read_spef $output/$level.spef
+  # Sign-off's extraction of the same database for this corner
+  read_spef $output/${level}_$corner.spef
 
   # The functional SDC is read without its port drivers, derates and
   # uncertainty. A driver would add its delay to every arc of the model, and

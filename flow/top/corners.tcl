@@ -121,3 +121,17 @@ proc repair_hold_split {functional_margin scan_margin} {
   puts "Scan hop hold repair, margin $scan_margin ps"
   repair_timing -hold -hold_margin $scan_margin -verbose
 }
+
+# Setup and hold repair of the misses found, with scan_enable free so that the
+# scan hops are timed for hold: the setup margin, then the functional and scan
+# hold margins of repair_hold_split
+proc repair_setup_hold {setup_miss hold_miss setup_margin functional_margin scan_margin} {
+  unset_case_analysis [get_ports scan_enable]
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+  }
+  if {$hold_miss} {
+    repair_hold_split $functional_margin $scan_margin
+  }
+  set_case_analysis 0 [get_ports scan_enable]
+}

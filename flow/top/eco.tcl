@@ -97,15 +97,8 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   # their global routes than on their extracted wires, and a 5 ps hold margin
   # left them 5.5 ps short at FF. With 15 ps, run top-route-4's first round
   # read +15.0 ps on global routes and -7.5 ps once extracted, hence 30 ps.
-  unset_case_analysis [get_ports scan_enable]
-  if {$setup_miss} {
-    repair_timing -setup -setup_margin 25 -skip_last_gasp -verbose
-  }
-  # Scan hops take 10 ps (repair_hold_split)
-  if {$hold_miss} {
-    repair_hold_split 30 10
-  }
-  set_case_analysis 0 [get_ports scan_enable]
+  # Scan hops take 10 ps (repair_hold_split).
+  repair_setup_hold $setup_miss $hold_miss 25 30 10
   puts [format "After repair on global routes, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
     {*}[corner_slack]]
 

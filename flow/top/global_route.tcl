@@ -86,14 +86,7 @@ puts "After slew repair, [sta::max_slew_violation_count] pins over the slew limi
 # stage two rounds. The functional hold margin covers that difference; scan
 # hops, whose short wires change little, take 15 ps (repair_hold_split).
 proc repair_pass {setup_miss hold_miss} {
-  unset_case_analysis [get_ports scan_enable]
-  if {$setup_miss} {
-    repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
-  }
-  if {$hold_miss} {
-    repair_hold_split 30 15
-  }
-  set_case_analysis 0 [get_ports scan_enable]
+  repair_setup_hold $setup_miss $hold_miss 10 30 15
 
   global_route -start_incremental -allow_congestion
   detailed_placement
