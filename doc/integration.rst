@@ -135,23 +135,22 @@ are not sign-off figures.
 ==========  ================================  ===============  =========  ====================================
 Clock       Sinks                             Insertion (ps)   Skew (ps)  Source
 ==========  ================================  ===============  =========  ====================================
-clk_core    top registers                     383.1 to 544.8   161.7      stage report, top-route-5
-clk_core    partition registers               406.5 to 434.5   28.0       stage report, top-route-5
-clk_core    SRAM clock pins                   437.0 to 469.1   32.1       stage report, top-route-5
-clk_core    both levels                       latest 556.9     165.1      targets check, top-route-5
-rclkL       partition pin                     42.3             -          stage report, top-route-5
-rclkL       partition registers               240.4 to 292.5   52.0       stage report, top-route-5
-rclkL       partition registers               latest 298.2     42.4       targets check, top-route-5
-pclk        top registers                     319.7 to 407.0   87.2       stage report, top-route-5
-scan_clk    top registers, shift mode         438.9 to 922.7   483.7      stage report, top-route-5
+clk_core    top registers                     380.9 to 470.1   89.2       stage report, top-route-7
+clk_core    partition registers               410.5 to 432.3   21.9       stage report, top-route-7
+clk_core    SRAM clock pins                   436.5 to 467.1   30.6       stage report, top-route-7
+clk_core    both levels                       latest 481.7     92.4       targets check, top-route-7
+rclkL       partition pin                     42.1 to 43.6     -          stage report, top-route-7
+rclkL       partition registers               240.2 to 293.7   52.0       stage report, top-route-7
+rclkL       partition registers               latest 302.7     42.4       targets check, top-route-7
+pclk        top registers                     318.1 to 404.5   86.3       stage report, top-route-7
+scan_clk    top registers, shift mode         435.8 to 846.9   411.1      stage report, top-route-7
 ==========  ================================  ===============  =========  ====================================
 
 The specification's limits are 595 ps of insertion and 100 ps of skew over
-both levels for clk_core, and 350 ps and 80 ps for each rclk. The clk_core
-skew misses in run top-route-5 because two registers (the sample_valid
-registers of u_hist0 and u_hist5) hang on a far leaf; without them the top
-registers span 409.7 to 476.7 ps at the tree stage. The worst clock-pin slew
-read 45.9 ps in the top's sign-off of run top-route-5, within the
+both levels for clk_core, and 350 ps and 80 ps for each rclk; the targets
+check measured 92.4 ps (SS) and 81.5 ps (FF) of clk_core skew over both
+levels with the SRAM clock pins in run top-route-7. The worst clock-pin slew
+read 42.5 ps at TT in the top's sign-off of run top-route-7, within the
 specification's 60 ps.
 
 Resets
@@ -238,8 +237,8 @@ partitions' supply pins.
 The drop is counted from the bumps. The specification allows 2.4% of each
 rail in the top's grid, with the partitions as loads and 3 mW for each SRAM,
 plus 0.6% inside a partition. A cell in a partition may therefore lose up to
-3.0% of the supply on each rail. In the sign-off of run top-route-5 the
-partition read 0.53%, and the top 2.08% on VDD (14.6 mV) and 1.89% on VSS
+3.0% of the supply on each rail. In the sign-off of run top-route-7 the
+partition read 0.53% (top-route-6), and the top 2.09% on VDD (14.6 mV) and 1.89% on VSS
 (13.2 mV), within the limits.
 
 Test mode and scan

@@ -281,3 +281,23 @@ did not reach or measure that figure.
      - 0
      - 0 (router)
      - -
+   * - `top-route-7 <top-route-7.rst>`_
+     - 20b5e1e, 9ae2230
+     - egret_cdr
+     - ECO from top-route-6's routed database (one round repaired, the second found nothing), sign-off OPEN on the sdc 'tool:' rows only (28 passed); every own check passed, targets included (clk_core skew 92.4 ps)
+     - +1.5
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 (router)
+     - 6,057.8
+   * - `top-route-7 <top-route-7.rst>`_
+     - 9ae2230
+     - egret_cdr
+     - global routing with the split hold repair on top-route-6's tree stage database, scratch folder, 3 threads: 1 h 2 min, 1,115 hold buffers
+     - -1.6 (global routes)
+     - -
+     - +15.0 (FF)
+     - -
+     - -
+     - -
