@@ -320,3 +320,30 @@ each rclkL group, and the rclk0 group read back as 400 phy_symbols pins, 70
 phy0_phase ports and 420 phy0_threshold ports. The report lists the 16
 partition scan_in pins under clk_core, although the partition's view checks
 scan_in[0] against its rclk pin on the falling edge.
+Top of run top-route-7
+======================
+
+The final stage reports of run top-route-7 (the signed-off top database of
+that run, extracted parasitics after its ECO stage) were read again. The
+coverage is the same as above, endpoint for endpoint by count, and now every
+checked endpoint meets its setup::
+
+    func:  clk_core 11694, rclk0 to rclk7 890 each, pclk 304, path delay 340 checked, 0 violated
+           untested: clk_core excepted 19, clk_core no_check 24, pclk excepted 1,
+           port excepted 20, unclocked constant 10, unclocked no_check 1
+    shift: scan_clk 10573, path delay 78 checked, 0 violated
+           untested: port excepted 5555, scan_clk excepted 3200, scan_clk no_check 24,
+           unclocked constant 28, unclocked no_check 1
+
+Worst path per clock, slow corner, from the same reports (setup and hold in
+ps)::
+
+    func   clk_core    setup 1.5      hold 39.8
+    func   rclk0..7    setup 138.1 to 143.5, hold 30.0 to 31.5
+    func   pclk        setup 1501.8   hold 61.0
+    func   path delay  setup 38.0
+    shift  scan_clk    setup 2018.4   hold 39.8
+    shift  path delay  setup 330.9
+
+The sign-off's own worst paths per group, at SS and FF, are quoted in
+runs/top-route-7.rst.
