@@ -154,6 +154,14 @@ one per corner, and the partition's timing models written on them equal the
 flow's views in clock insertion (rclk 198.1 to 250.1 ps at SS, 133.8 to
 166.5 ps at FF).
 
+Partition under the release bars
+================================
+
+``signoff run signoff/egret_lane.toml --release`` on the partition of
+top-route-6 (the one inside this top), 6 threads, 25 minutes::
+
+    SIGNOFF PASS egret_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Global routing with the split hold repair
 =========================================
 
