@@ -294,7 +294,7 @@ did not reach or measure that figure.
    * - `top-route-7 <top-route-7.rst>`_
      - 9ae2230
      - egret_cdr
-     - global routing with the split hold repair on top-route-6's tree stage database, scratch folder, 3 threads: 1 h 2 min, 1,115 hold buffers
+     - global routing with the split hold repair on top-route-6's tree stage database, scratch folder: 1 h 2 min at 3 threads, 58 min at 11, the same figures; 1,115 hold buffers
      - -1.6 (global routes)
      - -
      - +15.0 (FF)

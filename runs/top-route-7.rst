@@ -183,7 +183,10 @@ sign-off, to judge the change before a clean run::
     [INFO FLW-0803] 9_global_route written after 3692.0 s
 
 That is 1 h 2 min at 3 threads against 1 h 50 at 11 threads in top-route-6,
-with 1,115 hold buffers against 2,771. Its database was not routed further.
+with 1,115 hold buffers against 2,771. The same stage run again at 11
+threads, as a clean run would, gave the same figures line for line in
+3,459.6 s (58 min): the repair's endpoint walk, which runs on one thread,
+is most of the stage. Neither database was routed further.
 A first start of this run stopped at its repair pass because the repair
 procedure was renamed in the shared file while the stage ran: an OpenROAD
 stage reads its own script as it goes, so flow files are left alone while a
