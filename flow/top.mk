@@ -116,21 +116,31 @@ $(eval $(call flow_stages,TOP,top,7_place.odb,$(TOP_BACK),8_cts:cts 9_global_rou
 
 # The ECO stage repairs timing on the extracted routed wires, one round to a
 # session, each reading the database of the round before, up to three
-# rounds. A round with nothing to repair ends the stage and writes nothing. A
-# round that stops with an error leaves the last round that ended, and the
-# stage's report then judges that database; an error in the first round
-# stops the stage.
+# rounds. A round with nothing to repair ends the stage and writes nothing.
+# Where the router stopped on a pin without access point, the round's
+# database is routed again in a session of its own, up to three times. A
+# round that stops with an error, or is still unrouted then, leaves the last
+# round that ended, and the stage's report then judges that database; such a
+# first round stops the stage.
 TOP_ECO_ROUNDS := 3
+TOP_ECO_ROUTES := 3
 
 top-eco: $(TOP_BUILD)/11_eco.odb
 
 $(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_detail_route.odb $(TOP_FLOW)/eco.tcl $(TOP_BACK)
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	rm -f $(TOP_BUILD)/11_eco_round*.odb $(TOP_BUILD)/11_eco_round*.state $(TOP_BUILD)/11_eco.state
+	eco_session() { (cd $(TOP_REPOSITORY) && $(TOP_ENVIRONMENT) TOP_STAGE=11_eco TOP_ECO_ROUND=$$1 \
+	  TOP_ECO_STEP=$$2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$$3.log $(TOP_FLOW)/eco.tcl); }; \
+	eco_round() { eco_session $$1 repair 11_eco_round$$1 || return 1; \
+	  for route in $$(seq 1 $(TOP_ECO_ROUTES)); do \
+	    [ "$$(cat $(TOP_BUILD)/11_eco_round$$1.state)" = reroute ] || return 0; \
+	    eco_session $$1 route 11_eco_round$$1.route$$route || return 1; \
+	  done; \
+	  [ "$$(cat $(TOP_BUILD)/11_eco_round$$1.state)" != reroute ]; }; \
 	input=10_detail_route; \
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	  if ! (cd $(TOP_REPOSITORY) && $(TOP_ENVIRONMENT) TOP_STAGE=11_eco TOP_ECO_ROUND=$$round \
-	        $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/11_eco_round$$round.log $(TOP_FLOW)/eco.tcl); then \
+	  if ! eco_round $$round; then \
 	    [ $$round -gt 1 ] || exit 1; \
 	    echo "ECO round $$round stopped with an error: $$input stands" | tee $(TOP_BUILD)/11_eco.state; \
 	    break; \

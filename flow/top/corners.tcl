@@ -124,11 +124,12 @@ proc repair_hold_split {functional_margin scan_margin} {
 
 # Setup and hold repair of the misses found, with scan_enable free so that the
 # scan hops are timed for hold: the setup margin, then the functional and scan
-# hold margins of repair_hold_split
-proc repair_setup_hold {setup_miss hold_miss setup_margin functional_margin scan_margin} {
+# hold margins of repair_hold_split, and any further options of the setup
+# repair
+proc repair_setup_hold {setup_miss hold_miss setup_margin functional_margin scan_margin args} {
   unset_case_analysis [get_ports scan_enable]
   if {$setup_miss} {
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$args
   }
   if {$hold_miss} {
     repair_hold_split $functional_margin $scan_margin

@@ -12,9 +12,18 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # with RSZ-0074 (a net's global route reached 1 of its 4 pins) and lost the
 # first round's routed result with it; the make rule now keeps the last round
 # that ended.
+#
+# A round has a repair step and, where the router stopped on a pin without
+# access point, route steps (TOP_ECO_STEP=route), each a session of its own
+# that routes the database the step before left.
 set round $::env(TOP_ECO_ROUND)
+set step  [expr {[info exists ::env(TOP_ECO_STEP)] ? $::env(TOP_ECO_STEP) : "repair"}]
 load_fast_corner
-open_stage [expr {$round == 1 ? "10_detail_route" : "11_eco_round[expr {$round - 1}]"}]
+if {$step eq "route"} {
+  open_stage 11_eco_round$round.reroute
+} else {
+  open_stage [expr {$round == 1 ? "10_detail_route" : "11_eco_round[expr {$round - 1}]"}]
+}
 
 set block [ord::get_db_block]
 
@@ -98,7 +107,15 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   # left them 5.5 ps short at FF. With 15 ps, run top-route-4's first round
   # read +15.0 ps on global routes and -7.5 ps once extracted, hence 30 ps.
   # Scan hops take 10 ps (repair_hold_split).
-  repair_setup_hold $setup_miss $hold_miss 25 30 10
+  # Buffer removal is left out of the setup repair. Removing a buffer joins
+  # two nets, and the resizer builds the joined net's tree from the global
+  # routes that it loads with the routed database. For a net whose loaded
+  # route misses a pin it stops with RSZ-0074 on its first move: round 2 of
+  # run clean-1 on net15471 (route to 1 of 4 pins), also after a fresh global
+  # route of every net. Top-route-6's second round stopped with the same
+  # message. Without the move the same round repaired its 9 endpoints by
+  # sizing and threshold swaps alone (on its global routes).
+  repair_setup_hold $setup_miss $hold_miss 25 30 10 -skip_buffer_removal
   puts [format "After repair on global routes, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps" \
     {*}[corner_slack]]
 
@@ -147,32 +164,39 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
 
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/11_eco_round$round.congestion.rpt
+}
+
+# Detailed routing of the nets that lost their wires: routed, or reroute when
+# the router stopped with DRT-1231 (a pin without access point). A pin that
+# the repair did not touch can lose its access point to a new neighbour (runs
+# top-route-6 and clean-1, scan enable pins of the read port). That pin's net
+# then loses its wire as well, and the database is routed again in a session
+# of its own: in run clean-1 the router stopped 70% into its first pass, and
+# its second run in the same session kept 202 violations through 60 passes,
+# where top-route-7's, after a stop before any routing, ended clean.
+proc route_round {round} {
+  global block build
 
   # The router keeps every wire in place and lays only the missing ones, but
   # each run still passes over the whole die
   if {[design_is_routed]} {
     utl::info FLW 864 "no net lost its wire: detailed routing skipped"
-    return
+    return routed
   }
   # The same fixed thread count as the detailed routing stage, so that a
   # rerun gives the same layout
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_thread_count 12
 
-  # A pin that the repair did not touch can lose its access point to a new
-  # neighbour, and the router then stops with DRT-1231 (run top-route-6, on a
-  # scan enable pin of the read port). That pin's net loses its wire as well,
-  # and the router runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $build/reports/11_eco_round$round.drc.rpt \
-        -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build/reports/11_eco_round$round.drc.rpt \
+      -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
       error $message
     }
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
@@ -189,7 +213,8 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
       error "the pin $pin_name that DRT-1231 names has no routed net"
     }
     odb::dbWire_destroy [$net getWire]
-    utl::warn FLW 866 "$pin_name had no access point: wire of [$net getName] removed, routing again"
+    utl::warn FLW 866 "$pin_name had no access point: wire of [$net getName] removed, routing again in a new session"
+    return reroute
   }
 
   set violations [drt::detailed_route_num_drvs]
@@ -197,49 +222,69 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
   if {$violations} {
     utl::warn FLW 863 "the repair left $violations routing violations, listed in $build/reports/11_eco_round$round.drc.rpt"
   }
+  return routed
 }
 
 # =============================================================================
 # Repair round
 # =============================================================================
 
-# The port delays count from the clock arrivals on the extracted wires, so the
-# constraints follow the extraction. The round's result is judged by the next
-# round, or by the stage report after the last one.
-set balance_tolerance 15.0
-puts "Parasitics [extract_routed_wires], clocks propagated"
-set ::clock_tree_built 1
-read_constraints func
-
-# scan_enable is left free, as in the earlier repairs, so that each scan
-# input's path from the previous flop is timed for hold
-unset_case_analysis [get_ports scan_enable]
-lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
-set_case_analysis 0 [get_ports scan_enable]
-unset_case_analysis [get_ports {scan_mode scan_enable}]
-set slew_count [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports {scan_mode scan_enable}]
-set spread [balance_spread extracted]
-puts [format "Before round %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps, %d pins over the slew limit, clk_core groups %.1f ps apart" \
-  $round $slow_setup $slow_hold $fast_setup $fast_hold $slew_count $spread]
-
-set skew_miss  [expr {$spread > 2 * $balance_tolerance}]
-set setup_miss [expr {min($slow_setup, $fast_setup) < 0}]
-set hold_miss  [expr {min($slow_hold, $fast_hold) < 0}]
-set slew_miss  [expr {$slew_count > 0}]
-
-# With nothing to repair, the database of the round before stands as it came,
-# with its fillers. Otherwise the same plain fillers as after detailed routing
-# fill the gaps and the round's database is written.
+# A route step only routes the database that the step before left
 set state [open $build/11_eco_round$round.state.partial w]
-if {!$skew_miss && !$setup_miss && !$hold_miss && !$slew_miss} {
-  utl::info FLW 860 "round $round: no setup, hold, slew or balance miss at either corner: nothing to repair"
-  puts $state clean
+if {$step eq "route"} {
+  set result [route_round $round]
 } else {
-  repair_round $round $skew_miss $setup_miss $hold_miss $slew_miss
-  place_fillers $::env(TOP_VT)
-  save_stage 11_eco_round$round
-  puts $state repaired
+  # The port delays count from the clock arrivals on the extracted wires, so
+  # the constraints follow the extraction. The round's result is judged by the
+  # next round, or by the stage report after the last one.
+  set balance_tolerance 15.0
+  puts "Parasitics [extract_routed_wires], clocks propagated"
+  set ::clock_tree_built 1
+  read_constraints func
+
+  # scan_enable is left free, as in the earlier repairs, so that each scan
+  # input's path from the previous flop is timed for hold
+  unset_case_analysis [get_ports scan_enable]
+  lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
+  set_case_analysis 0 [get_ports scan_enable]
+  unset_case_analysis [get_ports {scan_mode scan_enable}]
+  set slew_count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports {scan_mode scan_enable}]
+  set spread [balance_spread extracted]
+  puts [format "Before round %d, slow: setup %.1f hold %.1f ps, fast: setup %.1f hold %.1f ps, %d pins over the slew limit, clk_core groups %.1f ps apart" \
+    $round $slow_setup $slow_hold $fast_setup $fast_hold $slew_count $spread]
+
+  set skew_miss  [expr {$spread > 2 * $balance_tolerance}]
+  set setup_miss [expr {min($slow_setup, $fast_setup) < 0}]
+  set hold_miss  [expr {min($slow_hold, $fast_hold) < 0}]
+  set slew_miss  [expr {$slew_count > 0}]
+
+  # With nothing to repair, the database of the round before stands as it
+  # came, with its fillers
+  if {!$skew_miss && !$setup_miss && !$hold_miss && !$slew_miss} {
+    utl::info FLW 860 "round $round: no setup, hold, slew or balance miss at either corner: nothing to repair"
+    set result clean
+  } else {
+    repair_round $round $skew_miss $setup_miss $hold_miss $slew_miss
+    set result [route_round $round]
+  }
+}
+
+# A routed round gets the same plain fillers as after detailed routing and is
+# written; one to be routed again is written without them
+switch $result {
+  routed {
+    place_fillers $::env(TOP_VT)
+    save_stage 11_eco_round$round
+    puts $state repaired
+  }
+  reroute {
+    save_stage 11_eco_round$round.reroute
+    puts $state reroute
+  }
+  clean {
+    puts $state clean
+  }
 }
 close $state
 file rename -force $build/11_eco_round$round.state.partial $build/11_eco_round$round.state
