@@ -301,3 +301,23 @@ did not reach or measure that figure.
      - -
      - -
      - -
+   * - `clean-1 <clean-1.rst>`_
+     - 3a397ba
+     - egret_lane
+     - make signoff from an empty build/: SIGNOFF PASS (28 passed), figures equal to top-route-6
+     - +21.5
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (router)
+     - -
+   * - `clean-1 <clean-1.rst>`_
+     - 3a397ba, 4799bfa
+     - egret_cdr
+     - same run: ECO round 1 left 202 router violations after a DRT-1231 rerun in one session, round 2 stopped on RSZ-0074; sign-off slack FAIL (one endpoint), routing check pending at this record; both ECO faults mended in 4799bfa, not yet run
+     - -8.6
+     - -8.6
+     - +10.1 (FF)
+     - -
+     - 202 (router)
+     - -
