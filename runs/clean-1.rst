@@ -114,7 +114,13 @@ Checks ended at the time of writing::
             fail setup/func/SS: -0.00856 ns (at least 0), u_apb/u_core_registers/hist_read_word[2]$_DFFE_PP_/QN
             to u_hist_ram0/u_macro/raddr_in[6]; 1 of 13789 endpoints miss
 
-The routing check had not ended; with 202 router violations in the
+Later, before this record was committed::
+
+    OPEN  sdc          28 of 30 items passed
+            fail input_delay/func: ... [0.2665, 0.6265] ns against the mean clock arrival at SS
+            fail output_delay/func: ... [-0.2665, 0.0935] ns against the mean clock arrival at SS
+
+the two 'tool:' rows of signoff/pending again, with signoff 1.6d. The routing check had not ended; with 202 router violations in the
 database it is expected to fail. drc passed on its 422 sampled windows.
 
 Worst path per group, from the sign-off's reports so far
