@@ -69,7 +69,8 @@ test-early-top: top-synth top-early-views
 # against signoff/pending. A level's run is repeated only when its inputs
 # change. Under make -j the partition's sign-off runs beside the top's back
 # end, and the checks that need no extracted parasitics beside the top's
-# sign-off.
+# sign-off. Each stage's reports run beside the next stage; a stage check
+# that fails stops the run, and the verdict asks for every stage's mark.
 OWN_CHECKS := floorplan-top xprop scan-lane scan-top flat-timing targets
 
 LANE_SIGNOFF_THREADS ?= $(THREADS)
@@ -103,7 +104,7 @@ $(CHECK_STATUS): $(CHECK_BUILD)/%.status: $(wildcard scripts/check_* scripts/*.p
 	mkdir -p $(CHECK_BUILD)
 	$(MAKE) --no-print-directory check-$*; echo $$? > $@
 
-signoff: signoff-lane signoff-top $(CHECK_STATUS)
+signoff: signoff-lane signoff-top $(CHECK_STATUS) $(LANE_STAGE_CHECKS) $(TOP_STAGE_CHECKS)
 	$(PYTHON) scripts/signoff_verdict.py --pending signoff/pending \
 	  --level egret_lane=build/signoff/egret_lane/report.json \
 	  --level egret_cdr=build/signoff/egret_cdr/report.json \

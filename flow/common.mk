@@ -40,26 +40,41 @@ endef
 # Layout stages
 # =============================================================================
 
-# Runs one stage, then the timing and coverage reports and checks of both modes.
-# A stage whose checks fail loses its database, so that make runs it again.
-# Arguments: level (LANE or TOP, the prefix of its variables), script, stage,
-# and the variable that names the stage to its script.
+# Runs one stage: level (LANE or TOP, the prefix of its variables), script,
+# stage, and the variable that names the stage to its script. The stage's
+# reports run in a rule of their own (flow_reports_rule), beside the next
+# stage, which reads the same database.
 define flow_stage
 	mkdir -p $($(1)_BUILD)/logs $($(1)_BUILD)/reports
 	cd $($(1)_REPOSITORY) && $($(1)_ENVIRONMENT)$(if $(4), $(4)=$(3)) \
 	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(3).log $($(1)_FLOW)/$(2).tcl
-	$(call flow_stage_reports,$(1),$(3))
 endef
 
 # The timing and coverage reports and checks of both modes after a stage:
-# level and stage. A stage whose checks fail loses its database.
+# level and stage. The shift report reads the functional report's list of
+# untimed endpoints, so the two run one after the other.
 define flow_stage_reports
 	cd $($(1)_REPOSITORY) && $($(1)_ENVIRONMENT) $(1)_STAGE=$(2) $(1)_MODE=func \
-	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(2).func.log $($(1)_FLOW)/report.tcl \
-	  || { rm -f $($(1)_BUILD)/$(2).odb; exit 1; }
+	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(2).func.log $($(1)_FLOW)/report.tcl
 	cd $($(1)_REPOSITORY) && $($(1)_ENVIRONMENT) $(1)_STAGE=$(2) $(1)_MODE=shift \
-	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(2).shift.log $($(1)_FLOW)/report.tcl \
-	  || { rm -f $($(1)_BUILD)/$(2).odb; exit 1; }
+	  $($(1)_OPENROAD) -log $($(1)_BUILD)/logs/$(2).shift.log $($(1)_FLOW)/report.tcl
+endef
+
+# The rule of a stage's reports: level and stage. Its mark,
+# reports/STAGE.checked, is written once both reports and their checks
+# passed. A failed check leaves no mark and stops make; the database stays,
+# since the next stage may be reading it, and the next make runs the reports
+# again (and the stage too, where its script changed). Every mark is
+# collected in LEVEL_STAGE_CHECKS, which the level's targets and sign-off
+# ask for.
+define flow_reports_rule
+$(1)_STAGE_CHECKS += $$($(1)_BUILD)/reports/$(2).checked
+
+$$($(1)_BUILD)/reports/$(2).checked: $$($(1)_BUILD)/$(2).odb $$($(1)_FLOW)/report.tcl $$(FLOW_STAGE_TCL)
+	rm -f $$@
+	$$(call flow_stage_reports,$(1),$(2))
+	touch $$@
+
 endef
 
 # The make target of a stage: detail-route for 10_detail_route, final for final
@@ -70,11 +85,13 @@ flow_target  = $(subst $(flow_space),-,$(filter-out 2 3 4 5 6 7 8 9 10 11,$(subs
 # file it reads, further inputs, and the variable that names the stage to
 # its script
 define flow_stage_rule
-$(2)-$(call flow_target,$(firstword $(subst :, ,$(3)))): $$($(1)_BUILD)/$(firstword $(subst :, ,$(3))).odb
+$(2)-$(call flow_target,$(firstword $(subst :, ,$(3)))): $$($(1)_BUILD)/$(firstword $(subst :, ,$(3))).odb \
+  $$($(1)_BUILD)/reports/$(firstword $(subst :, ,$(3))).checked
 
 $$($(1)_BUILD)/$(firstword $(subst :, ,$(3))).odb: $$($(1)_BUILD)/$(4) $$($(1)_FLOW)/$(lastword $(subst :, ,$(3))).tcl $(5)
 	$$(call flow_stage,$(1),$(lastword $(subst :, ,$(3))),$(firstword $(subst :, ,$(3))),$(6))
 
+$(call flow_reports_rule,$(1),$(firstword $(subst :, ,$(3))))
 endef
 
 # Stages in a row, each reading the database of the one before: level, target

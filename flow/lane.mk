@@ -72,12 +72,15 @@ $(eval $(call flow_stages,LANE,lane,1_synth.v,$(LANE_COMMON),2_floorplan:floorpl
 
 $(LANE_BUILD)/4_scan_swap.odb $(LANE_BUILD)/6_scan_stitch.odb: $(FLOW_SCAN_TCL)
 
-lane-place: $(LANE_BUILD)/7_place.odb
-
 $(LANE_BUILD)/7_place.odb: $(LANE_BUILD)/6_scan_stitch.odb $(LANE_FLOW)/place.tcl $(LANE_COMMON) \
   $(LANE_REPOSITORY)/scripts/check_floorplan.py
 	$(call flow_stage,LANE,place,7_place)
 	$(LANE_CHECK) $@ || { rm -f $@; exit 1; }
+
+$(eval $(call flow_reports_rule,LANE,7_place))
+
+# The placed partition with the reports of every stage so far
+lane-place: $(LANE_BUILD)/7_place.odb $(LANE_STAGE_CHECKS)
 
 # =============================================================================
 # Clock trees, routing and views
@@ -108,9 +111,10 @@ $(LANE_VIEWS) &: $(LANE_BUILD)/final.odb $(LANE_FLOW)/views.tcl $(LANE_REPOSITOR
   $(FLOW_VIEWS_TCL)
 	mkdir -p $(LANE_BUILD)/views $(LANE_BUILD)/logs
 	for corner in slow typical fast; do \
-	  cd $(LANE_REPOSITORY) && $(LANE_ENVIRONMENT) LANE_CORNER=$$corner \
-	    $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_$$corner.log $(LANE_FLOW)/views.tcl || exit 1; \
-	done
+	  (cd $(LANE_REPOSITORY) && $(LANE_ENVIRONMENT) LANE_CORNER=$$corner \
+	    $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/views_$$corner.log $(LANE_FLOW)/views.tcl) & \
+	done; \
+	failed=0; for job in 1 2 3; do wait -n || failed=1; done; exit $$failed
 
 lane-views: $(LANE_VIEWS)
 

@@ -103,6 +103,9 @@ $(TOP_EARLY) &: $(TOP_EARLY_DATABASE) $(TOP_FLOW)/lane_views.tcl $(TOP_REPOSITOR
 $(eval $(call flow_stages,TOP,top,1_synth.v,$(TOP_COMMON),2_floorplan:floorplan 3_pdn:pdn 4_scan_swap:scan \
   5_global_place:global_place 6_scan_stitch:scan 7_place:place,TOP_STAGE))
 
+# The placed top with the reports of every stage so far
+top-place: $(TOP_STAGE_CHECKS)
+
 $(TOP_BUILD)/4_scan_swap.odb $(TOP_BUILD)/6_scan_stitch.odb: $(FLOW_SCAN_TCL)
 
 # =============================================================================
@@ -125,7 +128,7 @@ $(eval $(call flow_stages,TOP,top,7_place.odb,$(TOP_BACK),8_cts:cts 9_global_rou
 TOP_ECO_ROUNDS := 3
 TOP_ECO_ROUTES := 3
 
-top-eco: $(TOP_BUILD)/11_eco.odb
+top-eco: $(TOP_BUILD)/11_eco.odb $(TOP_BUILD)/reports/11_eco.checked
 
 $(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_detail_route.odb $(TOP_FLOW)/eco.tcl $(TOP_BACK)
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -154,7 +157,8 @@ $(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/10_detail_route.odb $(TOP_FLOW)/eco.tcl $(
 	done; \
 	cp $(TOP_BUILD)/$$input.odb $(TOP_BUILD)/11_eco.odb.partial
 	mv $(TOP_BUILD)/11_eco.odb.partial $(TOP_BUILD)/11_eco.odb
-	$(call flow_stage_reports,TOP,11_eco)
+
+$(eval $(call flow_reports_rule,TOP,11_eco))
 
 # The DEF and the netlist are written with the final database
 $(eval $(call flow_stages,TOP,top,11_eco.odb,$(TOP_BACK),final:final,TOP_STAGE))
