@@ -125,7 +125,15 @@ proc repair_hold_split {functional_margin scan_margin} {
 # Setup and hold repair of the misses found, with scan_enable free so that the
 # scan hops are timed for hold: the setup margin, then the functional and scan
 # hold margins of repair_hold_split, and any further options of the setup
-# repair
+# repair.
+# The hold repair keeps setup slack at 0 or above, not at the setup margin,
+# so its buffers can take back what the setup repair gained: in run clean-1
+# the ECO's first round repaired setup to +25.8 ps at SS, its 1,342 hold
+# buffers left +3.9 ps, and once routed the round read -8.6 ps, which took a
+# second round and a second pass of the router over the whole die to repair
+# (9 cells sized or swapped, hold unchanged at +30.0 and +10.1 ps). The
+# setup repair therefore runs again after the hold repair wherever a corner
+# has fallen below the setup margin.
 proc repair_setup_hold {setup_miss hold_miss setup_margin functional_margin scan_margin args} {
   unset_case_analysis [get_ports scan_enable]
   if {$setup_miss} {
@@ -133,6 +141,12 @@ proc repair_setup_hold {setup_miss hold_miss setup_margin functional_margin scan
   }
   if {$hold_miss} {
     repair_hold_split $functional_margin $scan_margin
+    set setup [expr {min([scene_slack slow max], [scene_slack fast max])}]
+    if {$setup < $setup_margin} {
+      puts [format "Setup %.1f ps after the hold repair, below the %s ps margin: setup repair again" \
+        $setup $setup_margin]
+      repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$args
+    }
   }
   set_case_analysis 0 [get_ports scan_enable]
 }
