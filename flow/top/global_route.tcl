@@ -85,10 +85,25 @@ puts "After slew repair, [sta::max_slew_violation_count] pins over the slew limi
 # -12.6 ps on the extracted wires after detailed routing, which took the ECO
 # stage two rounds. The functional hold margin covers that difference; scan
 # hops, whose short wires change little, take 15 ps (repair_hold_split).
+#
+# Nets that the repair changes are estimated from placement while it runs,
+# and every other net keeps its global-route estimate. With global-route
+# estimates for them, the resizer routed each changed net again after each
+# move: run clean-1's functional hold repair here took 27 of the stage's 57
+# minutes for 1,660 endpoints (0.98 s each; timed scratch run of clean-1's
+# tree stage database), where the ECO stage's, on extracted wires, took
+# seconds for 1,087. With placement estimates for the changed nets the same
+# scratch test took the stage from 57 to 23 minutes, with 41,527 cells
+# against 41,435 and its slack on the global routes within 2 ps of
+# clean-1's (setup -1.8 against -1.6 ps at SS, hold +13.2 against +15.0 ps
+# at FF). The incremental route opens before the repair, as in the ECO
+# stage, so that it routes every net that the repair and the legalizer
+# changed, and the slack is judged again on the new global routes.
 proc repair_pass {setup_miss hold_miss} {
+  global_route -start_incremental -allow_congestion
+  est::set_parasitics_src placement
   repair_setup_hold $setup_miss $hold_miss 10 30 15
 
-  global_route -start_incremental -allow_congestion
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::build/reports/9_global_route.congestion_repair.rpt
