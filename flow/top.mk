@@ -120,8 +120,9 @@ $(eval $(call flow_stages,TOP,top,7_place.odb,$(TOP_BACK),8_cts:cts 9_global_rou
 # The ECO stage repairs timing on the extracted routed wires, one round to a
 # session, each reading the database of the round before, up to three
 # rounds. A round with nothing to repair ends the stage and writes nothing.
-# Where the router stopped on a pin without access point, the round's
-# database is routed again in a session of its own, up to three times. A
+# A round's repair saves its database unrouted, and a session of its own
+# routes it; where the router stopped there on a pin without access point,
+# another session routes it again, up to three sessions in all. A
 # round that stops with an error, or is still unrouted then, leaves the last
 # round that ended, and the stage's report then judges that database; such a
 # first round stops the stage.

@@ -13,9 +13,16 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # first round's routed result with it; the make rule now keeps the last round
 # that ended.
 #
-# A round has a repair step and, where the router stopped on a pin without
-# access point, route steps (TOP_ECO_STEP=route), each a session of its own
-# that routes the database the step before left.
+# A round has a repair step, which saves its database unrouted, and route
+# steps (TOP_ECO_STEP=route), each a session of its own that routes the
+# database the step before left. The router run in the repair's own session
+# stopped with DRT-1231 on a pin that the repair had not touched in runs
+# top-route-6, top-route-7 and clean-1 (in clean-1 14 minutes in, at 80% of
+# its third pass), and its second run there kept 202 violations; a new
+# session's router, on the same database, passed that point and ended with
+# 0 violations (clean-1 taken on at ef8b03f, 28 minutes). So the router no
+# longer runs in the repair's session. A second route step follows only
+# where a route step itself stopped on DRT-1231.
 set round $::env(TOP_ECO_ROUND)
 set step  [expr {[info exists ::env(TOP_ECO_STEP)] ? $::env(TOP_ECO_STEP) : "repair"}]
 load_fast_corner
@@ -166,14 +173,14 @@ proc repair_round {round skew_miss setup_miss hold_miss slew_miss} {
     -congestion_report_file $build/reports/11_eco_round$round.congestion.rpt
 }
 
-# Detailed routing of the nets that lost their wires: routed, or reroute when
-# the router stopped with DRT-1231 (a pin without access point). A pin that
-# the repair did not touch can lose its access point to a new neighbour (runs
-# top-route-6 and clean-1, scan enable pins of the read port). That pin's net
-# then loses its wire as well, and the database is routed again in a session
-# of its own: in run clean-1 the router stopped 70% into its first pass, and
-# its second run in the same session kept 202 violations through 60 passes,
-# where top-route-7's, after a stop before any routing, ended clean.
+# Detailed routing of the nets that lost their wires, in a route step:
+# routed, or reroute when the router stopped with DRT-1231 (a pin without
+# access point). In the repair's own session a pin that the repair did not
+# touch lost its access point (runs top-route-6 and clean-1, scan enable pins
+# of the read port; in clean-1 at 70% of the router's third pass), and a
+# second run in that session kept 202 violations through 60 passes. Should
+# a route step stop the same way, that pin's net loses its wire as well and
+# the next route step, a new session, routes the database again.
 proc route_round {round} {
   global block build
 
@@ -266,7 +273,7 @@ if {$step eq "route"} {
     set result clean
   } else {
     repair_round $round $skew_miss $setup_miss $hold_miss $slew_miss
-    set result [route_round $round]
+    set result reroute
   }
 }
 
