@@ -100,9 +100,14 @@ $(CHECK_BUILD)/xprop.status: $(TOP_BUILD)/final.odb
 $(CHECK_BUILD)/flat-timing.status $(CHECK_BUILD)/targets.status: build/signoff/egret_lane/report.json \
   build/signoff/egret_cdr/report.json
 
+# make runs a line that names $(MAKE) even under -n, so a dry run would
+# leave a status of 0 from a check that never ran; the status is written
+# only in a real run
+MAKE_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 $(CHECK_STATUS): $(CHECK_BUILD)/%.status: $(wildcard scripts/check_* scripts/*.py scripts/checks.mk)
 	mkdir -p $(CHECK_BUILD)
-	$(MAKE) --no-print-directory check-$*; echo $$? > $@
+	$(MAKE) --no-print-directory check-$*; status=$$?; $(if $(MAKE_DRY_RUN),true,echo $$status > $@)
 
 signoff: signoff-lane signoff-top $(CHECK_STATUS) $(LANE_STAGE_CHECKS) $(TOP_STAGE_CHECKS)
 	$(PYTHON) scripts/signoff_verdict.py --pending signoff/pending \
