@@ -77,7 +77,8 @@ Top: ECO stage
 Two faults of the stage, both found here:
 
 - **The router's rerun in the same session.** The router stopped with
-  DRT-1231 70% into its first pass (at 203 violations), not before routing
+  DRT-1231 70% into its third pass (at 203 violations; this record first
+  said its first pass, corrected from the log), not before routing
   as in top-route-7. Its second run in the same session fell from 8,892 to
   202 violations by the fourth pass and stayed at 202 through the sixtieth:
   shorts and spacing on M2 and M3, 61 of them with VDD or VSS, in a band at
@@ -86,7 +87,9 @@ Two faults of the stage, both found here:
   The likely cause is the router's state left by the stopped run; it was
   not proven. A fresh session's routing of the saved round-1 database was
   started in a scratch folder and stopped by hand after 12 minutes, before
-  its first pass, because memory ran short beside the top's sign-off.
+  its first pass, because memory ran short beside the top's sign-off. The
+  run clean-1-eco (runs/clean-1-eco.rst) later routed that database in a new
+  session: 0 violations.
 - **Buffer removal on a routed net.** Round 2 stopped on the setup repair's
   first move, the removal of buffer place15472, whose output net's global
   route as loaded from the database reaches 1 of its 4 pins. The same stop

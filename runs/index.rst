@@ -321,3 +321,23 @@ did not reach or measure that figure.
      - -
      - 202 (router)
      - -
+   * - `clean-1-eco <clean-1-eco.rst>`_
+     - ef8b03f (routed top of clean-1, 3a397ba)
+     - egret_cdr
+     - clean-1's routed top through the ECO stage of 4799bfa (round 1 routed clean in a new session, round 2 repaired 9 setup endpoints, round 3 clean), final and sign-off: 28 passed, record failed on top-route-7's recorded figures (since updated), sdc OPEN on the two 'tool:' rows; every own check passes
+     - +29.8
+     - 0
+     - +10.1 (FF)
+     - -
+     - 0 (router)
+     - 5,781.5
+   * - `clean-1-eco <clean-1-eco.rst>`_
+     - cfc4372, 6dad7ba (scratch, tree stage database of clean-1)
+     - egret_cdr
+     - global routing stage with placement estimates for changed nets during its repair and setup repair again after hold repair: 23 minutes against 57 (timed run of ef8b03f's stage: functional hold repair 27 minutes)
+     - -1.8 (global routes)
+     - -
+     - +13.2 (FF)
+     - 0
+     - -
+     - -
