@@ -197,7 +197,10 @@ database (4 threads)::
 The stage took 23 minutes against 57, with 41,527 cells against 41,435 and
 its slack on global routes within 2 ps of clean-1's. The resizer reports
 1,955 hold buffers inserted against 893, while the cell count grew by 92
-only; the difference was not traced. A scratch detailed routing of this
+only; counted by name in the two databases (openroad -python), 5,155
+instances named hold* against 5,062, tree stage and global routing
+together. Why the resizer's count differs from the buffers that stay was
+not traced. A scratch detailed routing of this
 database, started beside the top's sign-off, was stopped by the kernel for
 memory (it had been given up first, with oom_score_adj 1000), so the
 change has not yet run past global routing.
