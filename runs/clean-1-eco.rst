@@ -49,7 +49,8 @@ round 3 found nothing. The stage took 85 minutes (02:13 to 03:38): round 1's
 repair and stopped router 27, its route step 28, round 2 27, round 3 2.
 
 The stage's own figures show where the time went, and the three changes
-made since (on top of this commit, not yet run end to end):
+made since (on top of this commit; run together from global routing on, in a
+scratch folder, below):
 
 - Round 1's setup repair reached +25.8 ps; its 1,342 hold buffers took the
   slack to +3.9 ps on global routes (the hold repair keeps setup at 0, not
@@ -202,16 +203,47 @@ instances named hold* against 5,062, tree stage and global routing
 together. Why the resizer's count differs from the buffers that stay was
 not traced. A scratch detailed routing of this
 database, started beside the top's sign-off, was stopped by the kernel for
-memory (it had been given up first, with oom_score_adj 1000), so the
-change has not yet run past global routing.
+memory (it had been given up first, with oom_score_adj 1000); it was
+started again after the sign-off (next section).
+
+Scratch run of the changed back end
+===================================
+
+The global-routing database above, taken on by ``make -j2 top-eco`` of
+commit 9837e8e (TOP_THREADS=8; the router's 12 threads are fixed in its
+scripts) in a scratch folder, beside CI's run for part of the time.
+Detailed routing 1,981.6 s, 0 violations. ECO stage, from its logs::
+
+    Before round 1, slow: setup -8.9 hold 17.2 ps, fast: setup 274.3 hold -8.7 ps, 35 pins over the slew limit, clk_core groups 20.5 ps apart
+    [INFO RSZ-0046] Found 1040 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1256 hold buffers.
+    [INFO RSZ-0032] Inserted 49 hold buffers.
+    Setup 17.0 ps after the hold repair, below the 25 ps margin: setup repair again
+    After repair on global routes, slow: setup 26.2 hold 30.1 ps, fast: setup 274.3 hold 10.0 ps
+    [INFO FLW-0803] 11_eco_round1.reroute written after 203.1 s
+    route step 1:  0 routing violations, 1,485.8 s (no DRT-1231)
+    Before round 2, slow: setup 14.6 hold 30.1 ps, fast: setup 274.3 hold -3.4 ps, 0 pins over the slew limit
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    Setup 14.6 ps after the hold repair, below the 25 ps margin: setup repair again
+    After repair on global routes, slow: setup 27.0 hold 30.1 ps, fast: setup 274.3 hold 10.2 ps
+    route step 1:  0 routing violations, 1,279.2 s
+    Before round 3, slow: setup 26.9 hold 30.1 ps, fast: setup 274.3 hold 9.2 ps, 0 pins over the slew limit, clk_core groups 19.6 ps apart
+    [INFO FLW-0860] round 3: no setup, hold, slew or balance miss at either corner: nothing to repair
+
+Round 1's setup held once routed (+14.6 ps against clean-1's -8.6 ps), and
+its route step, in a session of its own, ended without DRT-1231. Round 2
+was spent on 17 hold endpoints at FF (-3.4 ps) and took a second router
+pass. The ECO stage took 55 minutes against 85 in clean-1-eco, and the back
+end from the tree stage's database 111 minutes (global routing 23,
+detailed routing 33, ECO 55) against clean-1's 180 (57, 38, 85). This
+database was not signed off.
 
 What this says about a clean run
 ================================
 
-With clean-1's stage times and the changes above (stage reports beside the
-next stage, commit a63e71a; global routing 23 minutes; an ECO stage of one
-repair, one route step and a check, about 45 minutes), a clean run is
-estimated at: partition to views 40 min, top floorplan to tree 13, global
-routing 23, detailed routing 38, ECO about 45, final and GDS 2 (top to GDS
-about 2 h 40), then the top's sign-off 1 h 25 to 1 h 45 and flat timing
-and the targets about 26 min: about 4 h 50. This estimate has not been run.
+With clean-1's stage times before global routing and the scratch run's
+after it (stage reports beside the next stage, commit a63e71a): partition
+to views about 40 min, top floorplan to tree 13, global routing 23,
+detailed routing 33 to 38, ECO 55, final and GDS 2 (top to GDS about
+2 h 50), then the top's sign-off 1 h 30 and flat timing and the targets
+25 min: about 4 h 45. This has not been run from an empty build/.

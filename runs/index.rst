@@ -341,3 +341,13 @@ did not reach or measure that figure.
      - 0
      - -
      - -
+   * - `clean-1-eco <clean-1-eco.rst>`_
+     - 9837e8e (scratch, from the row above)
+     - egret_cdr
+     - the same database through detailed routing and the changed ECO stage: round 1 held its setup once routed (+14.6 ps) and routed clean in its own session, round 2 mended 17 hold endpoints, round 3 clean; back end from the tree stage 111 minutes against clean-1's 180; not signed off
+     - +26.9 (extracted)
+     - -
+     - +9.2 (FF)
+     - -
+     - 0 (router)
+     - -
