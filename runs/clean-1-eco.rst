@@ -235,7 +235,9 @@ its route step, in a session of its own, ended without DRT-1231. Round 2
 was spent on 17 hold endpoints at FF (-3.4 ps) and took a second router
 pass. The ECO stage took 55 minutes against 85 in clean-1-eco, and the back
 end from the tree stage's database 111 minutes (global routing 23,
-detailed routing 33, ECO 55) against clean-1's 180 (57, 38, 85). This
+detailed routing 33, ECO 55) against clean-1's 180 (57, 38, 85). The ECO
+stage's reports ran in their own rule afterwards and their checks passed
+("11_eco shift: checks passed", mark reports/11_eco.checked written). This
 database was not signed off.
 
 What this says about a clean run
