@@ -201,7 +201,13 @@ its slack on global routes within 2 ps of clean-1's. The resizer reports
 only; counted by name in the two databases (openroad -python), 5,155
 instances named hold* against 5,062, tree stage and global routing
 together. Why the resizer's count differs from the buffers that stay was
-not traced. A scratch detailed routing of this
+not traced. (Counted again later by instance name with an odb script in
+the two 9_global_route databases: 3,586 hold* instances against 3,511,
+from 1,962 in the shared tree stage database, so the stage kept 1,624
+against 1,549; the earlier figures of 5,155 and 5,062 could not be
+reproduced. The functional hold walk of this run stood at 14.3 ps on
+u_read_port/band_symbols[953] for about 1,300 of its 1,860 iterations
+while its buffer count rose.) A scratch detailed routing of this
 database, started beside the top's sign-off, was stopped by the kernel for
 memory (it had been given up first, with oom_score_adj 1000); it was
 started again after the sign-off (next section).
