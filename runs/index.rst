@@ -351,3 +351,23 @@ did not reach or measure that figure.
      - -
      - 0 (router)
      - -
+   * - `clean-2 <clean-2.rst>`_
+     - 771a450
+     - egret_lane
+     - ``make signoff`` from an empty build/: SIGNOFF PASS, 28 passed; partition to views 29 minutes
+     - +21.5
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 5,893.1
+   * - `clean-2 <clean-2.rst>`_
+     - 771a450
+     - egret_cdr
+     - the same run: top to GDS 2 h 19, whole run 4 h 16; SIGNOFF OPEN, 29 passed, sdc open on the two 'tool:' rows only; every own check passes (flat timing, phy-budgets, targets, scan, four-state, floorplan)
+     - +26.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (router)
+     - 5,787.6
