@@ -54,6 +54,12 @@ Setup +21.5 ps at SS and hold +8.7 ps at FF in both modes, IR drop 0.46%
 clean-1 and top-route-6, as the partition's flow is deterministic at the
 pinned thread count.
 
+After the run, ``signoff run signoff/egret_lane.toml --release --out
+build/signoff/egret_lane.release -j 12`` on the same partition (11:32 to
+11:51)::
+
+    SIGNOFF PASS egret_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Top: back end
 =============
 
