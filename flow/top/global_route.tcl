@@ -57,20 +57,26 @@ read_constraints func
 # read 276 pins over the slew limit at SS, worst 1.03 ns on the reset nets
 # from the south ports to the band's synchronizers, which no stage after
 # placement had buffered. Slew and capacitance are repaired here on the
-# global routes, with a margin for the extraction. As in the repair passes
-# below, the repair runs before the incremental route opens, and the overflow
-# that global routing left stays allowed: a first try that repaired inside
-# the incremental route stopped with GRT-0232 on every rerouted net.
-# A 10% margin left 72 pins over the limit on run top-route-4's extracted
-# wires after detailed routing, hence 20%.
+# global routes, with a margin for the extraction, and the overflow that
+# global routing left stays allowed. As in the repair passes below, the
+# incremental route opens first and the nets that the repair changes are
+# estimated from placement while it runs. With global-route estimates the
+# resizer routed each changed net again after each move, and with overflow
+# left each such route checked every edge of the grid (seen in a stack trace):
+# run clean-4's router left 227 gcells of overflow on one reset crossing, and
+# its slew repair then took 45 minutes for the first 21,000 of 48,547
+# drivers, where clean-3's trial top, routed without overflow, took 17
+# minutes for the whole stage. A 10% margin left 72 pins over the limit on run top-route-4's
+# extracted wires after detailed routing, hence 20%.
 # The test controls are freed for it, as at placement: held at 0, the
 # scan_mode net into the clock mux selects kept 0.43 ns of slew at sign-off
 # of run top-route-5.
 unset_case_analysis [get_ports {scan_mode scan_enable}]
 puts "Before slew repair, [sta::max_slew_violation_count] pins over the slew limit"
+global_route -start_incremental -allow_congestion
+est::set_parasitics_src placement
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports {scan_mode scan_enable}]
-global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/9_global_route.congestion_slew.rpt
