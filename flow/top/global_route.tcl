@@ -105,10 +105,15 @@ puts "After slew repair, [sta::max_slew_violation_count] pins over the slew limi
 # at FF). The incremental route opens before the repair, as in the ECO
 # stage, so that it routes every net that the repair and the legalizer
 # changed, and the slack is judged again on the new global routes.
+# Buffer removal is left out of the setup repair, as in the ECO stage.
+# Removing a buffer joins two nets inside the incremental route: in run
+# clean-4 the setup repair after the first pass's hold repair removed 2
+# buffers, and closing the incremental route stopped with GRT-0267 (net16239
+# has disconnected segments).
 proc repair_pass {setup_miss hold_miss} {
   global_route -start_incremental -allow_congestion
   est::set_parasitics_src placement
-  repair_setup_hold $setup_miss $hold_miss 10 30 15
+  repair_setup_hold $setup_miss $hold_miss 10 30 15 -skip_buffer_removal
 
   detailed_placement
   global_route -end_incremental -allow_congestion \
