@@ -80,16 +80,21 @@ OWN_CHECKS := floorplan-top xprop scan-lane scan-top flat-timing targets
 LANE_SIGNOFF_THREADS ?= $(THREADS)
 TOP_SIGNOFF_THREADS  ?= $(THREADS)
 
+# Further options of each level's sign-off run, such as --record after a
+# change that moves the level's figures (runs/signoff.csv)
+LANE_SIGNOFF_ARGS ?=
+TOP_SIGNOFF_ARGS  ?=
+
 SIGNOFF_INPUTS := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/pending) design.json \
   designs/egret_lane.json signoff/pending
 
 build/signoff/egret_lane/report.json: $(LANE_BUILD)/final.gds $(LANE_VIEWS) $(LANE_SDC) \
   signoff/egret_lane.toml signoff/egret_lane.limits.toml $(SIGNOFF_INPUTS)
-	signoff run signoff/egret_lane.toml --out build/signoff/egret_lane -j $(LANE_SIGNOFF_THREADS) || true
+	signoff run signoff/egret_lane.toml --out build/signoff/egret_lane -j $(LANE_SIGNOFF_THREADS) $(LANE_SIGNOFF_ARGS) || true
 
 build/signoff/egret_cdr/report.json: $(TOP_BUILD)/final.gds $(TOP_SDC) build/signoff/egret_lane/report.json \
   signoff/egret_cdr.toml signoff/egret_cdr.limits.toml $(SIGNOFF_INPUTS)
-	signoff run signoff/egret_cdr.toml --out build/signoff/egret_cdr -j $(TOP_SIGNOFF_THREADS) || true
+	signoff run signoff/egret_cdr.toml --out build/signoff/egret_cdr -j $(TOP_SIGNOFF_THREADS) $(TOP_SIGNOFF_ARGS) || true
 
 signoff-lane: build/signoff/egret_lane/report.json
 
