@@ -401,3 +401,23 @@ did not reach or measure that figure.
      - 0
      - 0
      - 5,917.8
+   * - `clean-4 <clean-4.rst>`_
+     - 3ef6c0d (RTL of df30434)
+     - egret_lane
+     - make signoff from an empty build/: partition equal to clean-3's lane4, SIGNOFF PASS, 28 passed
+     - +29.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 5,917.8
+   * - `clean-4 <clean-4.rst>`_
+     - 3ef6c0d, a614b4e, 40b7f7d
+     - egret_cdr
+     - the same run's top to GDS after two mends of the global routing stage (slew repair inside the incremental route; no buffer removal in its repair passes): final report setup +24.5 ps SS, hold +6.5 ps FF; sign-off cut off by a machine stop, no verdict
+     - +24.5 (extracted)
+     - -
+     - +6.5 (FF)
+     - -
+     - 0 (router)
+     - -
