@@ -421,3 +421,23 @@ did not reach or measure that figure.
      - -
      - 0 (router)
      - -
+   * - `clean-5 <clean-5.rst>`_
+     - 7d94d5c (RTL of df30434)
+     - egret_lane
+     - make signoff from an empty build/ after clean-4's folder was lost: SIGNOFF PASS, 28 passed
+     - +28.9
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 5,917.8
+   * - `clean-5 <clean-5.rst>`_
+     - 7d94d5c
+     - egret_cdr
+     - the same run: top to GDS 3 h 24, whole run 5 h 9; SIGNOFF FAIL, 27 passed, electrical failed on max slew (6 pins on reset crossings of the partition row, worst 962 ps against 320), sdc open on the two 'tool:' rows; every own check passes
+     - +21.0
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0 (router)
+     - 5,796.2
